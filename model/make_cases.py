@@ -345,6 +345,198 @@ def case_tables():
     return settings, [frame], weights, cosine_table(yaw_degrees=25.0, pitch_degrees=-8.0)
 
 
+# ranking scene
+
+# In a cell whose samples sit in elevation row 0 alone, every elevation bin of a beam gets 127 times the
+# rounded beam, so the bins tie. With the same samples in all four rows, bin 0 gets 508 times the beam.
+FLAT_FACTOR = 127
+LEVEL_FACTOR = 508
+
+# Remainders of 127 * s in its bucket of 512. A change of 127 either way keeps MIDDLE in its bucket,
+# moves TOP up a bucket and moves BOTTOM down one.
+MIDDLE = (127, 385)
+TOP = (385, 512)
+BOTTOM = (0, 127)
+
+VALLEY_BEAMS = (0, 2, 4, 6)
+SPARE_CHANNELS = range(12, 16)
+
+
+def ranking_weights():
+    # Beams 0 to 11 take channel b with weight 1, beams 16 to 19 take channels 8 to 11 with weight 2 and
+    # beams 24 to 27 take the same channels with weight 2j. Channels 12 to 15 reach no beam.
+    real = np.zeros((model.BEAMS, model.CHANNELS), dtype=np.int64)
+    imag = np.zeros((model.BEAMS, model.CHANNELS), dtype=np.int64)
+    for beam in range(12):
+        real[beam, beam] = 1
+    for channel in range(8, 12):
+        real[channel + 8, channel] = 2
+        imag[channel + 16, channel] = 2
+    return model.pack_weights(real, imag)
+
+
+def sample_for(value, factor, remainders=(0, 512)):
+    # the sample s with floor(factor * s / 512) == value and the remainder in the given range, or None
+    base = (512 * value) // factor
+    for sample in range(base - 2, base + 6):
+        if (factor * sample) >> 9 == value and -32768 <= sample <= 32767:
+            if remainders[0] <= (factor * sample) % 512 < remainders[1]:
+                return sample
+    return None
+
+
+def sums_of_squares(low, high, limit):
+    # one (x, y) with 0 <= y <= x <= limit for every x*x + y*y in low..high
+    found = {}
+    x = np.arange(limit + 1, dtype=np.int64)
+    y = np.ceil(np.sqrt(np.maximum(low - x * x, 0))).astype(np.int64)
+    y = np.where(x * x + y * y < low, y + 1, y)
+    while True:
+        value = x * x + y * y
+        keep = (value <= high) & (y <= x)
+        if not keep.any():
+            return found
+        for first, second, total in zip(x[keep].tolist(), y[keep].tolist(), value[keep].tolist()):
+            found.setdefault(total, (first, second))
+        y = y + 1
+
+
+def near_pair(bit, level, limit):
+    # powers low < high, high - low <= 2^bit, with the bit set in high and clear in low, so that a stuck
+    # or inverted bit puts low at or above high, and the tie then goes to low's lower index
+    step = 1 << bit
+    multiple = level >> (bit + 1)
+    while (2 * multiple + 1) * step <= 2 * limit * limit:
+        boundary = (2 * multiple + 1) * step
+        reach = min(step, 1 << 14)
+        window = sums_of_squares(boundary - reach, boundary + reach - 1, limit)
+        below = max((power for power in window if power < boundary), default=None)
+        above = min((power for power in window if power >= boundary), default=None)
+        if below is not None and above is not None and above - below <= step:
+            return (below, window[below]), (above, window[above])
+        multiple += 1
+    raise ValueError(f"no pair of powers for bit {bit}")
+
+
+def empty_cell():
+    cell_i = np.zeros((model.CHANNELS, model.ELEVATION_ROWS), dtype=np.int64)
+    cell_q = np.zeros((model.CHANNELS, model.ELEVATION_ROWS), dtype=np.int64)
+    # the spare channels lift every cell well above the noise for the CFAR
+    cell_i[SPARE_CHANNELS, :] = 30000
+    cell_q[SPARE_CHANNELS, :] = -30000
+    return cell_i, cell_q
+
+
+def flat_cell(first, second):
+    # Beams 1 and 7 tie with (a, b) and (-b, a), beams 3 and 5 with (c, d) and (d, -c). The remainders
+    # are chosen so that a change of one LSB in rows 1 to 3 raises some elevation bin k > 0 of each beam
+    # above bin 0, while bin 0 keeps its value.
+    (a, b), (c, d) = first, second
+    roles = {
+        1: ((a, MIDDLE), (b, TOP)),
+        7: ((-b, BOTTOM), (a, MIDDLE)),
+        3: ((c, TOP), (d, MIDDLE)),
+        5: ((d, MIDDLE), (-c, BOTTOM)),
+    }
+    cell_i, cell_q = empty_cell()
+    for beam, ((real, real_remainders), (imag, imag_remainders)) in roles.items():
+        cell_i[beam, 0] = sample_for(real, FLAT_FACTOR, real_remainders)
+        cell_q[beam, 0] = sample_for(imag, FLAT_FACTOR, imag_remainders)
+    valley = min(a, b, c, d) * 2
+    cell_i[VALLEY_BEAMS, 0] = valley
+    cell_q[VALLEY_BEAMS, 0] = valley // 2
+    return cell_i, cell_q
+
+
+def flat_values(draw):
+    while True:
+        values = [draw.integer(1000, 8100) for _ in range(4)]
+        a, b, c, d = values
+        fits = all(sample_for(value, FLAT_FACTOR, MIDDLE) is not None for value in (a, d))
+        fits = fits and all(sample_for(value, FLAT_FACTOR, TOP) is not None for value in (b, c))
+        fits = fits and all(sample_for(-value, FLAT_FACTOR, BOTTOM) is not None for value in (b, c))
+        if fits and a * a + b * b != c * c + d * d:
+            return (a, b), (c, d)
+
+
+def level_cell(values):
+    cell_i, cell_q = empty_cell()
+    for beam, (real, imag) in values.items():
+        cell_i[beam, :] = sample_for(real, LEVEL_FACTOR)
+        cell_q[beam, :] = sample_for(imag, LEVEL_FACTOR)
+    cell_i[VALLEY_BEAMS, :] = 2000
+    cell_q[VALLEY_BEAMS, :] = 1000
+    return cell_i, cell_q
+
+
+TIE_VARIANTS = (
+    lambda x, y: (y, x),
+    lambda x, y: (-x, y),
+    lambda x, y: (x, -y),
+    lambda x, y: (-y, x),
+)
+
+
+def ties_cell(x, y, variant):
+    # four peaks of one power, (x, y) on beams 1 and 7 and a variant of equal power on beams 3 and 5,
+    # so that any change that treats the two apart reorders them
+    other = TIE_VARIANTS[variant](x, y)
+    return level_cell({1: (x, y), 3: other, 5: other, 7: (x, y)})
+
+
+def pairs_cell(first, second):
+    # each near pair has its lower power on the lower beam
+    (_, (low_x, low_y)), (_, (high_x, high_y)) = first
+    cell = {1: (low_x, -low_y), 3: (-high_x, high_y)}
+    (_, (low_x, low_y)), (_, (high_x, high_y)) = second
+    cell.update({5: (low_y, low_x), 7: (-high_y, -high_x)})
+    return level_cell(cell)
+
+
+def saturating_cell(turns):
+    # The samples of row e follow the conjugate twiddles of bin 1, so bin 1 sums in phase. The beams of
+    # weight 2 saturate, and so does the spectrum of bin 1, at the sign that the turn by j^n gives.
+    cell_i, cell_q = empty_cell()
+    pattern = np.array([1, 1 + 1j, 1j, -1 + 1j]) * 20000
+    for channel, turn in turns.items():
+        samples = pattern * 1j ** turn
+        cell_i[channel] = np.round(samples.real).astype(np.int64)
+        cell_q[channel] = np.round(samples.imag).astype(np.int64)
+    return cell_i, cell_q
+
+
+def case_ranking():
+    settings = model.Settings(frame_rows=16, cfar_alpha=32, vstep=-9, ego_vx=230, ego_vy=-410, ego_vz=95, elev_shift=0)
+    draw = Draw(17)
+    frame = Frame(16, 71, 6)
+
+    pairs = [near_pair(bit, 1 << 30, 32511) for bit in range(30)]
+    pairs += [near_pair(30, 0, 32511), near_pair(12, 3 << 28, 32511)]
+
+    # Every row has cells at bins 0, 16, 32 and 48, which the bank address bits all leave at zero, and
+    # one more at bin 8 in another group. Rows take the slots of their partition in turn, and visit v of
+    # a partition puts the flat cells into groups -v and v xor 1, so each slot sees them in all four.
+    # Rows 8 to 11 have a sixth cell, so that the mask of row 11 is still queued in partition 3 when the
+    # mask of row 15 follows it at the frame's flush.
+    for row in range(16):
+        visit = row // 4
+        for group in range(4):
+            kind = (group + visit) % 4
+            if kind == 0:
+                cell = flat_cell(*flat_values(draw))
+            elif kind == 1:
+                cell = ties_cell(draw.integer(16384, 32511), draw.integer(1, 16383), visit)
+            elif kind == 2:
+                cell = pairs_cell(pairs[2 * row], pairs[2 * row + 1])
+            else:
+                cell = saturating_cell({8: visit, 10: visit + 1 + row % 2})
+            frame.set_cell(row, 16 * group, *cell, detection=True)
+        frame.set_cell(row, 8 + 16 * (visit ^ 1), *flat_cell(*flat_values(draw)), detection=True)
+        if visit == 2:
+            frame.set_cell(row, 40, *flat_cell(*flat_values(draw)), detection=True)
+    return settings, [frame], [ranking_weights()] * 4, cosine_table()
+
+
 CASES = {
     "workload": case_workload,
     "frames": case_frames,
@@ -352,6 +544,7 @@ CASES = {
     "power": case_power,
     "dense_row": case_dense_row,
     "tables": case_tables,
+    "ranking": case_ranking,
 }
 
 
@@ -402,6 +595,102 @@ def check_frames_faults(frames, alpha):
     assert not model.cfar(np.concatenate([quiet, last]), alpha)[9, 30]
 
 
+# checks of the ranking scene
+
+def ranked_cells(cell_power, count=4):
+    # the rule of model.find_peaks on the whole array at once; check_ranking compares the two
+    power = np.asarray(cell_power, dtype=np.int64)
+    index = np.arange(power.size).reshape(power.shape)
+    padded_power = np.full((model.BEAMS + 2, model.ELEVATION_BINS + 2), -1, dtype=np.int64)
+    padded_power[1:-1, 1:-1] = power
+    padded_index = np.full(padded_power.shape, power.size, dtype=np.int64)
+    padded_index[1:-1, 1:-1] = index
+    peak = np.ones(power.shape, dtype=bool)
+    for beam_step in (-1, 0, 1):
+        for k_step in (-1, 0, 1):
+            if beam_step == 0 and k_step == 0:
+                continue
+            other_power = padded_power[1 + beam_step:model.BEAMS + 1 + beam_step, 1 + k_step:model.ELEVATION_BINS + 1 + k_step]
+            other_index = padded_index[1 + beam_step:model.BEAMS + 1 + beam_step, 1 + k_step:model.ELEVATION_BINS + 1 + k_step]
+            peak &= (power > other_power) | ((power == other_power) & (index < other_index))
+    cells = sorted(index[peak].tolist(), key=lambda c: (-int(power.flat[c]), c))
+    return [divmod(c, model.ELEVATION_BINS) for c in cells[:count]]
+
+
+def wrap16(values):
+    return ((values + 32768) & 0xFFFF) - 32768
+
+
+def faulty_limit(values, fault, stage, part):
+    limited = model.sat16(values)
+    if fault[:3] == (stage, "limits", part):
+        saturated = limited != values
+        limited = np.where(saturated, wrap16(values) if fault[3] == "missing" else -1 - limited, limited)
+    return limited
+
+
+def faulty_peaks(cell_i, cell_q, weights, shift, fault=()):
+    # one wrong variant of the datapath at a time, used only to check that the ranking case tells them apart
+    cell_i = np.array(cell_i, dtype=np.int64)
+    cell_q = np.array(cell_q, dtype=np.int64)
+    if fault[:1] == ("sample",):
+        _, row, part, value = fault
+        samples = (cell_i, cell_q)[part]
+        samples[:, row] = samples[:, row] & ~1 | value
+    weight_real, weight_imag = model.unpack_weights(weights)
+    beams = model.azimuth_beams(cell_i, cell_q, weight_real, weight_imag)
+
+    rounded = []
+    for part, beam in enumerate(beams):
+        shifted = beam >> shift
+        value = faulty_limit(shifted, fault, "beam", part)
+        if fault[:3] == ("beam", "lsb", part):
+            value = np.where(value == shifted, value & ~1 | fault[3], value)
+        rounded.append(value)
+
+    spectrum_real = np.zeros((model.BEAMS, model.ELEVATION_BINS), dtype=np.int64)
+    spectrum_imag = np.zeros((model.BEAMS, model.ELEVATION_BINS), dtype=np.int64)
+    for k in range(model.ELEVATION_BINS):
+        for e in range(model.ELEVATION_ROWS):
+            twiddle_real, twiddle_imag = model.TWIDDLES[(k * e) % 8]
+            spectrum_real[:, k] += rounded[0][:, e] * twiddle_real - rounded[1][:, e] * twiddle_imag
+            spectrum_imag[:, k] += rounded[0][:, e] * twiddle_imag + rounded[1][:, e] * twiddle_real
+
+    magnitudes = []
+    for part, spectrum in enumerate((spectrum_real, spectrum_imag)):
+        magnitude = np.abs(faulty_limit(spectrum >> 9, fault, "spectrum", part))
+        if fault[:3] == ("magnitude", "bit", part):
+            bit = 1 << fault[3]
+            magnitude = magnitude | bit if fault[4] else magnitude & ~bit
+        magnitudes.append(magnitude)
+    power = magnitudes[0] ** 2 + magnitudes[1] ** 2
+    if fault[:2] == ("power", "bit"):
+        bit = 1 << fault[2]
+        power = power | bit if fault[3] else power & ~bit
+    return ranked_cells(power)
+
+
+RANKING_FAULTS = (
+    [("power", "bit", bit, value) for bit in range(31) for value in (0, 1)]
+    + [("magnitude", "bit", part, bit, value) for part in (0, 1) for bit in range(16) for value in (0, 1)]
+    + [("beam", "lsb", part, value) for part in (0, 1) for value in (0, 1)]
+    + [(stage, "limits", part, how) for stage in ("beam", "spectrum") for part in (0, 1) for how in ("missing", "swapped")]
+    + [("sample", row, part, value) for row in range(4) for part in (0, 1) for value in (0, 1)]
+)
+
+
+def check_ranking(frame, settings, weights, detections):
+    cells = [(frame.i[d.row, d.doppler], frame.q[d.row, d.doppler], weights[d.row % 4]) for d in detections]
+    clean = [faulty_peaks(cell_i, cell_q, table, settings.elev_shift) for cell_i, cell_q, table in cells]
+    assert clean == [[(beam, k) for beam, k, _ in d.peaks] for d in detections]
+    missed = []
+    for fault in RANKING_FAULTS:
+        if all(faulty_peaks(cell_i, cell_q, table, settings.elev_shift, fault) == peaks
+               for (cell_i, cell_q, table), peaks in zip(cells, clean)):
+            missed.append(fault)
+    assert not missed, f"ranking: no detection shows {missed}"
+
+
 def check_rules(name, results, frame_rows):
     rows = [rows_of(detections) for _, detections in results]
     last_row = frame_rows - 1
@@ -424,6 +713,12 @@ def check_rules(name, results, frame_rows):
         assert all(groups == {0, 1, 2, 3} for groups in bank_groups(results[0][1]).values())
     elif name == "tables":
         assert all(rows[0].get(row, 0) > 0 for row in range(frame_rows))
+    elif name == "ranking":
+        detections = results[0][1]
+        assert rows[0] == {row: 6 if row // 4 == 2 else 5 for row in range(16)}
+        assert all(len(detection.peaks) == 4 for detection in detections)
+        at_group_start = [d for d in detections if d.doppler % 16 == 0]
+        assert all(groups == {0, 1, 2, 3} for groups in bank_groups(at_group_start).values())
 
 
 # case files
@@ -450,6 +745,8 @@ def build_case(name):
     check_rules(name, results, settings.frame_rows)
     if name == "frames":
         check_frames_faults(frames, settings.cfar_alpha)
+    if name == "ranking":
+        check_ranking(frames[0], settings, weights, results[0][1])
     return settings, frames, weights, cosine, results
 
 

@@ -258,6 +258,27 @@ def test_wrong_expected_value_fails():
     assert not passes(wrong_magnitude)
 
 
+# ranking scene checks
+
+def test_ranking_check_rejects_a_thin_scene():
+    import make_cases
+
+    settings, frames, weights, _ = make_cases.case_ranking()
+    frame = frames[0]
+    cell_i, cell_q = frame.i[0, 0], frame.q[0, 0]
+    peaks = model.find_peaks(model.power(*model.spectrum_of(frame.i, frame.q, 0, 0, weights[0], settings.elev_shift)[2:]))
+    flat = model.Detection(0, 0, 0, peaks)
+    assert make_cases.faulty_peaks(cell_i, cell_q, weights[0], settings.elev_shift) == [(b, k) for b, k, _ in peaks]
+
+    # a single flat cell leaves most power bits unchecked
+    try:
+        make_cases.check_ranking(frame, settings, weights, [flat])
+    except AssertionError as error:
+        assert "no detection shows" in str(error)
+    else:
+        raise AssertionError("check_ranking passed a scene of one flat cell")
+
+
 def main():
     tests = [value for name, value in globals().items() if name.startswith("test_")]
     passed = 0

@@ -38,6 +38,7 @@ module doa_tb;
   localparam int IDLE = 2;
   localparam int RUNNING = 3;
   localparam int DRAIN = 4;
+  localparam int POWER_DOWN = 5;
 
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
@@ -816,8 +817,15 @@ module doa_tb;
     int interval_count;
     realtime start_time;
 
+    // partition BIST first, because it erases the weights
     load_case("workload");
-    setup_angle(1'b0);
+    power_up();
+    run_bist(32'h1);
+    load_weights(1'b0);
+    load_cosine();
+    set_parameters();
+    reg_expect(REG_FLAGS, '0, "flags after loading");
+    start_run();
     ready_mode = READY_HIGH;
     valid_gap_percent = 0;
     start_time = $realtime;
@@ -852,6 +860,55 @@ module doa_tb;
     $display("FIGURE workload_start_ns %0.1f", start_time);
     $display("FIGURE workload_end_ns %0.1f", $realtime);
     expect_counts(1, case_points(0, 0));
+    expect_bist_held("after the workload frame");
+
+    // The partitions see no other run, so the ranking scene follows here, after the figures.
+    run_ranking(case_points(0, 0));
+  endtask
+
+  // done stays set and the fail bits clear from the BIST run until the next start or reset
+  task automatic expect_bist_held(input string what);
+    for (int partition = 0; partition < 4; partition++) begin
+      reg_expect(REG_BIST_ANGLE0 + partition, 32'h1, $sformatf("BIST_ANGLE%0d %s", partition, what));
+    end
+  endtask
+
+  // Ties and near ties between peaks, saturation and ELEV_SHIFT 0. The output is held low until the
+  // partitions wait with full return buffers, and the power-down asked for during the frame then
+  // waits in DRAIN for its points.
+  task automatic run_ranking(input longint points_before);
+    longint beats_before;
+
+    reg_set(REG_CONTROL, ANGLE_POWER);
+    wait_state(IDLE, 5000);
+    load_case("ranking");
+    load_weights(1'b0);
+    load_cosine();
+    set_parameters();
+    reg_expect(REG_FLAGS, '0, "flags after loading the ranking case");
+    start_run();
+
+    ready_mode = READY_LOW;
+    beats_before = beats_accepted;
+    send_frames(0, 0);
+    wait_beat(0, 1024);
+    reg_set(REG_CONTROL, '0);
+    while (cycle - last_progress < 12000) @(negedge clk_core);
+    $display("ranking: %0d beats accepted while point_tready was low", beats_accepted - beats_before);
+    expect_bist_held("during the ranking frame");
+    reg_expect(REG_STATUS, FRAME_IN_PROGRESS | DRAIN, "STATUS while the ranking frame drains");
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    wait_frames(2);
+    expect_counts(2, points_before + case_points(0, 0));
+    wait_state(OFF, 5000);
+    @(negedge clk_core);
+    if (pwr_ang_req) fail("pwr_ang_req high in OFF");
+
+    // power-down straight from IDLE
+    power_up();
+    reg_set(REG_CONTROL, '0);
+    wait_state(OFF, 5000);
   endtask
 
   task automatic test_frames();
@@ -1342,7 +1399,8 @@ module doa_tb;
 
     case (test_name)
       "regport": limit = 60_000;
-      "workload", "dense_row": limit = 150_000;
+      "dense_row": limit = 150_000;
+      "workload": limit = 400_000;
       "power", "core_reset", "tables": limit = 300_000;
       default: limit = 200_000;
     endcase
