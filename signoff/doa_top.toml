@@ -27,20 +27,26 @@ sdc = ["constraints/doa_top/scan.sdc"]
 name = "mbist"
 sdc = ["constraints/doa_top/mbist.sdc"]
 
+# The macros are read from copies without power groups (make macro-libs), so
+# each counts its specified power once (review finding R11).
 [[macro]]
 name = "fakeram_256x64"
+lib = { typical = "build/macro_libs/fakeram_256x64.lib" }
 model = ["rtl/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = { typical = "build/macro_libs/fakeram7_256x32.lib" }
 model = ["rtl/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
+lib = { typical = "build/macro_libs/fakeram_256x128.lib" }
 model = ["rtl/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+lib = { typical = "build/macro_libs/fakeregfile_128x64.lib" }
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
 [[macro]]
@@ -62,6 +68,9 @@ reason = "scan flops are swapped in and chains are stitched after synthesis"
 
 [power]
 workload = "test=workload"
+# the dense-scene frame only, ahead of the BIST, stall and power cycles of the run
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -87,5 +96,5 @@ input_ns = [0.0, 0.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "angle_off", "mbist"]
-input_ns = [0.0, 0.36]
-output_ns = [0.0, 0.36]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
