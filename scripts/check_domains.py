@@ -1,0 +1,178 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from fnmatch import fnmatchcase
+from pathlib import Path
+
+from scan_shift import AND2, BUFFER, CLAMP, CheckError, read_config, read_design, trace_chain
+
+REPEATER_KINDS = {'buffer', 'inverter'}
+
+
+def isolation_source(module, bit):
+    """the net behind the buffers that drive a clamp's enable"""
+    for _ in range(64):
+        driver = module.driver.get(bit)
+        if driver is None or driver[0] is None:
+            return bit, driver
+        cell = driver[0]
+        if not BUFFER.match(module.cell_type(cell)):
+            return bit, driver
+        bit = module.pin_bit(cell, 'A')
+        if bit is None:
+            return None, None
+    return None, None
+
+
+def check_clamps(design, partitions, partition_module):
+    problems = []
+    root = design.module(())
+    outputs = [(port, len(bits)) for port, (direction, bits) in design.modules[partition_module].ports.items()
+               if direction == 'output']
+    enables = set()
+    for instance in partitions:
+        clamped = 0
+        for port, width in outputs:
+            for index in range(width):
+                pin = f'{instance} {port}[{index}]' if width > 1 else f'{instance} {port}'
+                bit = root.pin_bit(instance, port, index)
+                if bit is None:
+                    problems.append(f'{pin} is unconnected')
+                    continue
+                loads = root.loads.get(bit, [])
+                if len(loads) != 1:
+                    names = ', '.join(cell or f'port {name}' for cell, name, _ in loads[:4])
+                    problems.append(f'{pin} drives {len(loads)} loads ({names}), not one clamp')
+                    continue
+                cell, load_pin, _ = loads[0]
+                if cell is None:
+                    problems.append(f'{pin} drives the port {load_pin} without a clamp')
+                    continue
+                type_name = root.cell_type(cell)
+                if not (AND2.match(type_name) and fnmatchcase(cell, CLAMP) and load_pin == 'A'):
+                    problems.append(f'{pin} drives {type_name} {cell} pin {load_pin}, not a clamp')
+                    continue
+                enable = root.pin_bit(cell, 'B')
+                source, driver = isolation_source(root, enable) if enable is not None else (None, None)
+                if driver is None or driver[0] is None or driver[0] in partitions:
+                    problems.append(f'clamp {cell} has no isolation enable from a top cell')
+                    continue
+                enables.add(source)
+                clamped += 1
+        total = sum(width for _, width in outputs)
+        print(f'{instance}: {clamped} of {total} output bits drive exactly one clamp')
+    names = sorted(root.net_names.get(bit, str(bit)) for bit in enables)
+    print(f'isolation enables behind the buffers: {", ".join(names) or "none"}')
+    return problems
+
+
+def check_chains(design, partitions, partition_module, top_chains):
+    problems = []
+    root = design.module(())
+    width = len(design.modules[partition_module].ports['scan_in'][1])
+    count = len(root.ports['scan_in'][1])
+    if len(partitions) * width + len(top_chains) != count:
+        problems.append(f'{count} scan_in bits, but {len(partitions)} partitions of {width} chains '
+                        f'and {len(top_chains)} top chains')
+    print(f'{"chain":>5}  {"level":<9} {"entry":<20} {"top flops":>9} {"repeaters":>9} {"clamps":>6}')
+    for index in range(count):
+        chain = trace_chain(design, index, clamps=True, blocks={partition_module})
+        if chain.error:
+            problems.append(f'chain {index}: {chain.error}')
+            continue
+        kinds = [step.kind for step in chain.steps if step.kind != 'port']
+        blocks = [step for step in chain.steps if step.kind == 'block']
+        clamps = [step for step in chain.steps if step.kind == 'clamp']
+        others = sorted({kind for kind in kinds} - REPEATER_KINDS - {'block', 'clamp', 'flop'})
+        if others:
+            problems.append(f'chain {index}: passes {", ".join(others)} steps')
+        if index in top_chains:
+            if blocks:
+                problems.append(f'chain {index}: top chain enters ' + ', '.join(
+                    f'{step.name[0]} scan_in[{step.name[1]}]' for step in blocks))
+            if clamps:
+                problems.append(f'chain {index}: top chain passes the clamp {clamps[0].name}')
+            if not chain.flops:
+                problems.append(f'chain {index}: top chain holds no scan flop')
+            repeaters = sum(kind in REPEATER_KINDS for kind in kinds)
+            print(f'{index:>5}  {"top":<9} {f"scan_in[{index}]":<20} {len(chain.flops):>9} {repeaters:>9} {len(clamps):>6}')
+            continue
+
+        expected = (partitions[index // width] if index // width < len(partitions) else None, index % width)
+        if [step.name for step in blocks] != [expected]:
+            entered = ', '.join(f'{cell} scan_in[{port}]' for cell, port in (step.name for step in blocks)) or 'no partition'
+            problems.append(f'chain {index}: enters {entered}, not {expected[0]} scan_in[{expected[1]}]')
+            continue
+        split = kinds.index('block')
+        before, after = kinds[:split], kinds[split + 1:]
+        for flop in chain.flops:
+            problems.append(f'chain {index}: top flop {flop[1]} on a partition chain')
+        if before.count('clamp'):
+            problems.append(f'chain {index}: clamp ahead of {expected[0]}')
+        if after.count('clamp') != 1:
+            problems.append(f'chain {index}: {after.count("clamp")} clamps after {expected[0]} scan_out[{expected[1]}], not one')
+        entry = f'{expected[0]} scan_in[{expected[1]}]'
+        repeaters = sum(kind in REPEATER_KINDS for kind in kinds)
+        print(f'{index:>5}  {"partition":<9} {entry:<20} {len(chain.flops):>9} {repeaters:>9} {len(clamps):>6}')
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('netlist', help='structural Verilog of the top')
+    parser.add_argument('--partition', action='append', default=[],
+                        help='Verilog that declares the partition module, read for its ports only')
+    parser.add_argument('--partition-module', default='doa_angle')
+    parser.add_argument('--top', default='doa_top')
+    parser.add_argument('--config', required=True, help="the top's flow config.mk with SCAN_CHAINS")
+    parser.add_argument('--work', required=True, type=Path)
+    parser.add_argument('--expect-fail', action='store_true', help='pass only when a domain rule fails')
+    args = parser.parse_args()
+
+    try:
+        args.work.mkdir(parents=True, exist_ok=True)
+        for path in [args.netlist] + args.partition:
+            if not Path(path).is_file():
+                raise CheckError(f'missing input {path}')
+        design_name, chains = read_config(args.config)
+        if design_name != args.top:
+            raise CheckError(f'{args.config} is for {design_name}, not {args.top}')
+        top_chains = {index for ports in chains.values() for index in ports}
+        print(f'reading {args.netlist}')
+        design = read_design([args.netlist], args.top, args.work, blackboxes=args.partition)
+        partition = design.modules.get(args.partition_module)
+        if partition is None or not partition.blackbox:
+            raise CheckError(f'{args.partition_module} is not declared as a black box; give --partition')
+        for port in ('scan_in', 'scan_out'):
+            if port not in partition.ports or port not in design.module(()).ports:
+                raise CheckError(f'{args.partition_module} or {args.top} has no {port} port')
+        root = design.module(())
+        partitions = sorted(cell for cell, value in root.cells.items() if value['type'] == args.partition_module)
+        if not partitions:
+            raise CheckError(f'{args.top} holds no {args.partition_module}')
+        if any(not re.fullmatch(r'u_angle\d+', name) for name in partitions):
+            raise CheckError(f'unexpected partition instance names {partitions}')
+        print(f'partitions: {", ".join(partitions)}')
+
+        problems = check_clamps(design, partitions, args.partition_module)
+        problems += check_chains(design, partitions, args.partition_module, top_chains)
+    except (OSError, ValueError, KeyError, IndexError, CheckError) as error:
+        print(f'error: {error}')
+        print('check_domains: FAIL')
+        return 1
+
+    for problem in problems[:40]:
+        print(f'FAIL {problem}')
+    if len(problems) > 40:
+        print(f'and {len(problems) - 40} more')
+    passed = not problems
+    if args.expect_fail:
+        print('a domain rule fails, as expected for this input' if problems else 'every rule holds, but this input should fail')
+        passed = not passed
+    print(f'check_domains: {"PASS" if passed else "FAIL"}')
+    return 0 if passed else 1
+
+
+if __name__ == '__main__':
+    sys.exit(main())
