@@ -67,20 +67,44 @@ $(angle_work)/place.done: $(angle_work)/place.hash $(angle_work)/floorplan.done 
 	$(angle) do-place
 	touch $@
 
-# The top reads the partition's abstract and timing views, written from its
-# latest database one corner a session, because a session with several corners
+$(angle_work)/cts.hash: $(angle_work)/place.hash FORCE
+	@{ cat $<; $(call section,$(angle_config),clock tree); cat flow/lib/post_cts.tcl; } | $(update_stamp)
+
+$(angle_work)/cts.done: $(angle_work)/cts.hash $(angle_work)/place.done $(call rebuild_if_missing,$(angle_results)/4_cts.odb)
+	$(angle) do-cts
+	touch $@
+
+$(angle_work)/route.hash: $(angle_work)/cts.hash FORCE
+	@{ cat $<; $(call section,$(angle_config),routing); } | $(update_stamp)
+
+$(angle_work)/route.done: $(angle_work)/route.hash $(angle_work)/cts.done $(call rebuild_if_missing,$(angle_results)/5_route.odb)
+	$(angle) do-route
+	touch $@
+
+$(angle_work)/final.hash: $(angle_work)/route.hash FORCE
+	@{ cat $<; $(call section,$(angle_config),final); } | $(update_stamp)
+
+$(angle_work)/final.done: $(angle_work)/final.hash $(angle_work)/route.done $(call rebuild_if_missing,$(angle_results)/6_final.gds)
+	$(angle) do-finish do-gds
+	touch $@
+
+# The top reads the partition's abstract and timing views, written from the
+# routed database one corner a session, because a session with several corners
 # writes the slow clock-to-output into every view.
-$(angle_work)/abstract.done: $(angle_work)/place.done $(angle_vars) flow/lib/abstract.tcl
+$(angle_work)/abstract.done: $(angle_work)/final.done $(angle_vars) flow/lib/abstract.tcl
 	for corner in slow fast typical; do \
-	    FLOW_VARS=$(angle_vars) VIEW_SOURCE=3_place VIEW_CORNER=$$corner \
+	    FLOW_VARS=$(angle_vars) VIEW_SOURCE=6_final VIEW_CORNER=$$corner \
 	        $(OPENROAD) flow/lib/abstract.tcl > $(angle_logs)/abstract_$$corner.log; \
 	done
 	touch $@
 
-.PHONY: synth-angle floorplan-angle place-angle abstract-angle
+.PHONY: synth-angle floorplan-angle place-angle cts-angle route-angle final-angle abstract-angle
 synth-angle: $(angle_work)/synth.done
 floorplan-angle: $(angle_work)/floorplan.done
 place-angle: $(angle_work)/place.done
+cts-angle: $(angle_work)/cts.done
+route-angle: $(angle_work)/route.done
+final-angle: $(angle_work)/final.done
 abstract-angle: $(angle_work)/abstract.done
 
 # The flow fails on an unconstrained endpoint, a constraint that matches
@@ -103,6 +127,10 @@ top_work = build/flow/doa_top
 top_results = $(top_work)/results/asap7/doa_top/base
 top_logs = $(top_work)/logs/asap7/doa_top/base
 top = $(ORFS) DESIGN_CONFIG=$(top_config) WORK_HOME=$(top_work)
+top_vars = $(top_work)/objects/asap7/doa_top/base/vars.tcl
+
+$(top_vars): $(top_config)
+	$(top) vars PRESERVE_PATHS=1 >/dev/null
 
 $(top_work)/synth.hash: FORCE
 	@mkdir -p $(@D)
@@ -113,9 +141,9 @@ $(top_work)/synth.done: $(top_work)/synth.hash $(call rebuild_if_missing,$(top_r
 	$(top) do-yosys-canonicalize do-yosys
 	touch $@
 
-$(top_work)/floorplan.hash: $(top_work)/synth.hash $(angle_work)/place.hash FORCE
-	@{ cat $^; $(call section,$(top_config),floorplan); \
-	   cat flow/doa_top/{setup,floorplan,pins,pdn,bumps}.tcl flow/lib/{macros,scan,scan_swap,supply_check}.tcl; } | $(update_stamp)
+$(top_work)/floorplan.hash: $(top_work)/synth.hash $(angle_work)/final.hash FORCE
+	@{ cat $(filter-out FORCE,$^); $(call section,$(top_config),floorplan); \
+	   cat flow/doa_top/{setup,pre_floorplan,floorplan,post_floorplan,pins,pdn,bumps}.tcl flow/lib/{macros,scan,scan_swap,supply_check}.tcl; } | $(update_stamp)
 
 $(top_work)/floorplan.done: $(top_work)/floorplan.hash $(top_work)/synth.done $(angle_work)/abstract.done $(call rebuild_if_missing,$(top_results)/2_floorplan.odb)
 	$(top) do-1_synth do-floorplan
@@ -129,18 +157,44 @@ $(top_work)/place.done: $(top_work)/place.hash $(top_work)/floorplan.done $(call
 	$(top) do-place
 	touch $@
 
-.PHONY: synth-top floorplan-top place-top
+$(top_work)/cts.hash: $(top_work)/place.hash FORCE
+	@{ cat $<; $(call section,$(top_config),clock tree); cat flow/lib/post_cts.tcl flow/doa_top/{pre,post}_cts.tcl; } | $(update_stamp)
+
+$(top_work)/cts.done: $(top_work)/cts.hash $(top_work)/place.done $(call rebuild_if_missing,$(top_results)/4_cts.odb)
+	$(top) do-cts
+	touch $@
+
+$(top_work)/route.hash: $(top_work)/cts.hash FORCE
+	@{ cat $<; $(call section,$(top_config),routing); } | $(update_stamp)
+
+$(top_work)/route.done: $(top_work)/route.hash $(top_work)/cts.done $(call rebuild_if_missing,$(top_results)/5_route.odb)
+	$(top) do-route
+	touch $@
+
+$(top_work)/final.hash: $(top_work)/route.hash $(angle_work)/final.hash FORCE
+	@{ cat $(filter-out FORCE,$^); $(call section,$(top_config),final); cat flow/doa_top/final.tcl; } | $(update_stamp)
+
+$(top_work)/final.done: $(top_work)/final.hash $(top_work)/route.done $(angle_work)/final.done $(call rebuild_if_missing,$(top_results)/6_final.gds)
+	$(top) do-finish do-gds
+	touch $@
+
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top
 synth-top: $(top_work)/synth.done
 floorplan-top: $(top_work)/floorplan.done
 place-top: $(top_work)/place.done
+cts-top: $(top_work)/cts.done
+route-top: $(top_work)/route.done
+final-top: $(top_work)/final.done
+
+include mk/checks.mk mk/power.mk
 
 # checks
 .PHONY: bench model-check own-checks early early-angle early-top check-floorplan cases test
 
-# mutants are judged on the RTL of each level; shortfalls stand in signoff/pending
-bench:
-	signoff run signoff/doa_angle.toml --only lock,design,bench,mutants -j 4 --out build/signoff/doa_angle.bench
-	signoff run signoff/doa_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/doa_top.bench
+# mutants and coverage are judged on the RTL of each level; shortfalls stand in signoff/pending
+bench: macro-libs
+	signoff run signoff/doa_angle.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/doa_angle.bench
+	signoff run signoff/doa_top.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/doa_top.bench
 
 model-check:
 	python3 model/test_model.py

@@ -1,14 +1,14 @@
 Floorplan and clocking
 ======================
 
-The top ``doa_top`` is an L of 574 by 374 um. Its upper-right quarter, the notch, holds the Doppler FFT engine of the chip and is not part of the block.
+The top ``doa_top`` is an L of 574 by 391.28 um. Its upper-right quarter, the notch, holds the Doppler FFT engine of the chip and is not part of the block.
 The four partitions are hard blocks of one hardened ``doa_angle``. P1, P2 and P3 form the south row from west to east, and P0 stands on P1 in the west column.
 The top's own logic and its four macros lie in the top area east of P0 and above the south row, and in the channels.
 
 Partition
 ---------
 
-The partition is a rectangle of about 182 by 173 um. Its size follows from the macros and the 53% utilization of the routed design.
+The partition is a rectangle of 181.764 by 185.76 um. Its width follows from the bank row and its height from 53% utilization of the routed design, counted as cells, taps and macros over the core.
 
 ============================== ================ ===============
 item                           size             area (um2)
@@ -17,15 +17,15 @@ u_bank0 to u_bank7             8 x 16.72 x 84   11,236
 u_weights                      8.36 x 42        351
 u_beams                        8.36 x 33.6      281
 macros together                                 11,868
-die at 182 x 173                                31,486
-macros, cells and taps at 53%                   16,688
-left for cells and taps                         4,820
+cells, taps and macros routed                   17,180
+core needed at 53%                              32,415
+core of 181.764 x 181.44                        32,980
 ============================== ================ ===============
 
-At an average ASAP7 cell of about 0.18 um2, 4,820 um2 holds the planned 26,000 cells with scan flops, clock tree and the hold buffers that the fakeram inputs need (about five a pin on 1,293 pins).
-The outline is fixed at RTL freeze from the measured routed area.
-The trial die is 181.764 by 177.12 um. The core keeps 2.16 um from the north and south edges, because the grid tool drops the vias of rails that lie on the die edge.
-At placement the trial partition already reaches 53.7% (run angle-b), so the routed partition will exceed 53%. A core of about 35,000 um2, about 194 um tall at the same width, is expected to be needed.
+The routed area is that of run angle-d, the first partition taken to GDS, on a die of 181.764 by 194.4 um where it came to 49.7%.
+The core height is a multiple of 2.16 um (eight rows and a whole number of M4 tracks), and the core keeps 2.16 um from the north and south edges, because the grid tool drops the vias of rails that lie on the die edge.
+The trial die of 181.764 by 177.12 um had reached 53.6% at placement (run angle-c) and would have come to about 54.7% once routed, which review finding R10 foresaw.
+The outline is fixed from here on, and the utilization of the routed partition is held to at most 53% by the floorplan check.
 
 The eight banks stand in one row along the south edge as four facing pairs. In each pair the west bank is flipped (FN) and the east bank is not (N), so both pin edges face a 12 um gap.
 A pair is 16.72 + 12 + 16.72 = 45.44 um wide, and four pairs take 181.76 um, which sets the partition width.
@@ -48,7 +48,8 @@ u_angle3     south row east   FN           horizontal channel, under notch
 ============ ================ ============ ================================
 
 A 12 um horizontal channel runs along the top of the south row, and 12 um vertical channels separate P1 from P2 and P2 from P3.
-Three partition widths and two channels take 3 x 182 + 2 x 12 = 570 um of the 574 um width, and two partition heights and one channel take 2 x 173 + 12 = 358 um of the 374 um height.
+Three partition widths and two channels take 3 x 181.764 + 2 x 12 = 569.3 um of the 574 um width, and two partition heights and one channel take 2 x 185.76 + 12 = 383.5 um of the 391.28 um height, with 2.16 um at the south and west edges and the rest at the north edge.
+The notch's lower edge is the top of the horizontal channel, at 2.16 + 185.76 + 12 = 199.92 um.
 The clamps of each partition stand in the channel next to its pins, ahead of the first top flop.
 
 ================== ========= ========= =====================================================================================================================

@@ -299,4 +299,5 @@ Scan
 
 Full scan covers both levels. Every chain stays inside one power domain and one clock domain.
 Each partition has four chains, and the top four (three on clk_core and one on clk_reg). The partition declares its scan ports in its RTL, with ``scan_out`` tied low until scan insertion.
+The partitions' chain outputs pass their scan clamps only in test mode, so ``scan_out[15:0]`` is low in operation and in memory BIST.
 Scan flops are the kit's SDFH cells, swapped in by a scripted step after synthesis.

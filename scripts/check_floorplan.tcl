@@ -30,13 +30,16 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 
 # utilization
-# The partition is sized for 53% once routed. Placement may read up to two points
-# more until the outline is fixed at RTL freeze from the routed area.
+# Cells, taps and macros over the core, fill and decap left out, at most the
+# 53% that the outline was sized for.
 set cell_area 0.0
 set slvt 0
 set cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+        continue
+    }
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {![$master isBlock]} {
         incr cells
@@ -47,9 +50,9 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
-puts [format "utilization %.1f%% of %.0f um2 (limit 55%%)" $utilization $core_area]
-if {$utilization > 55.0} {
-    fail "utilization [format %.1f $utilization]% is above 55%"
+puts [format "utilization %.1f%% of %.0f um2 (limit 53%%)" $utilization $core_area]
+if {$utilization > 53.0} {
+    fail "utilization [format %.1f $utilization]% is above 53%"
 }
 
 # threshold voltage mix

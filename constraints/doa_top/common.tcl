@@ -68,22 +68,24 @@ set_output_delay {*}$register_outside -max 2500 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$register_outside -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # scan ports
-# The chains stay connected with scan_en low, so their ports keep a budget. The
-# partitions' chains and the top's chains 16 to 18 take the cube's 360 ps on
-# clk_core, and chain 19 takes the register port's budget on clk_reg.
+# The scan ports carry no functional data. With scan_en held low the first flop
+# of each chain takes its functional input, and the chain outputs are read only
+# in shift, where the scan mode gives them the tester's budget. Here they keep a
+# 0 ps outside delay on their own clock, so the top's wiring gets the whole
+# period and hold is still checked.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 19} {incr chain} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core_outside -max 360 $core_scan_in
+set_input_delay {*}$core_outside -max 0 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 360 $core_scan_out
+set_output_delay {*}$core_outside -max 0 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$register_outside -max 2500 [get_ports {scan_in[19]}]
+set_input_delay {*}$register_outside -max 0 [get_ports {scan_in[19]}]
 set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$register_outside -max 2500 [get_ports {scan_out[19]}]
+set_output_delay {*}$register_outside -max 0 [get_ports {scan_out[19]}]
 set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[19]}]
 
 # test controls

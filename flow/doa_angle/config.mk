@@ -39,8 +39,11 @@ export SYNTH_ARGS = -noabc
 # The bank row fills the width: four pairs of 16.72 um banks with a 12 um gap.
 # The core keeps 2.16 um (eight rows, and a whole number of M4 tracks) from the
 # north and south edges, because pdngen drops the vias of rails on the die edge.
-export DIE_AREA = 0 0 181.764 177.12
-export CORE_AREA = 0 2.16 181.764 174.96
+# The height is set for 53% once routed (floorplan chapter of the specification,
+# partition outline): the first routed partition took 17,180 um2 of cells, taps
+# and macros, which needs a core of at least 32,415 um2.
+export DIE_AREA = 0 0 181.764 185.76
+export CORE_AREA = 0 2.16 181.764 183.6
 
 # Timing repair at the floorplan, on wire load models, took five minutes for
 # little gain. The buffers are removed instead and placement repairs the design.
@@ -60,6 +63,29 @@ export IO_PLACER_V = M5
 
 # placement
 export PLACE_DENSITY = 0.62
+# Repair leaves room for the routed wires, which load the placed buffer trees
+# more than the placement estimate.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/lib/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/pins.tcl
 export POST_DETAIL_PLACE_TCL = flow/lib/supply_check.tcl
+
+# clock tree
+# Port budgets count from the registers' mean clock arrival, so the SDC is read
+# again once the tree is built and timing is repaired after that.
+export FLOW_SDC = constraints/doa_angle/common.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/lib/post_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Routing took up to 19 ps of hold and 6 ps of setup from the repaired tree, and
+# sign-off reads hold 4 to 6 ps worse inside a block once it is timed flat.
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 10
+
+# routing
+export SKIP_REPORT_METRICS = 0
+
+# final
+# The fakeram and register file views have no layout, so their GDS cells stay empty.
+export GDS_ALLOW_EMPTY = fake.*

@@ -6,7 +6,7 @@ export BLOCK_DIR = flow/doa_top
 export ANGLE_RESULTS = build/flow/doa_angle/results/asap7/doa_angle/base
 
 export VERILOG_FILES := $(filter-out rtl/models/%,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
-export SDC_FILE = constraints/doa_top/common.tcl
+export SDC_FILE = constraints/doa_top/flow.sdc
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
@@ -31,8 +31,10 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ANGLE_RESUL
 export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/setup.tcl
 export SCAN_CHAINS = clk_core {16 17 18} clk_reg {19}
 
-# A chain never passes through the first stage of a synchronizer.
-export SCAN_EXCLUDE = u_reg_port.u_request_sync.meta_reg* u_reg_port.u_done_sync.meta_reg*
+# A chain never passes through the first stage of a synchronizer. The rail
+# acknowledge register stays off the chains too, because in test mode it
+# releases the partitions' clamps, which their chains pass during shift.
+export SCAN_EXCLUDE = u_reg_port.u_request_sync.meta_reg* u_reg_port.u_done_sync.meta_reg* pwr_ang_ack_q*
 
 # The pins are placed by script at the floorplan, because the pin placer cannot
 # work on the L. Keeping the floorplan's variables tells the placement stage so.
@@ -51,21 +53,23 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # floorplan
-# The L is the 574 x 374 um rectangle less its upper-right quarter, whose lower
-# edge is the top of the horizontal channel over the south row.
-export DIE_AREA = 0 0 574 0 574 191.28 287 191.28 287 374 0 374
-export CORE_AREA = 1.08 1.08 572.92 1.08 572.92 190.2 285.92 190.2 285.92 372.87 1.08 372.87
+# The L is the 574 x 391.28 um rectangle less its upper-right quarter, whose
+# lower edge is the top of the horizontal channel over the south row. Two
+# partition heights (185.76 um), the channel and the margins give the height.
+export DIE_AREA = 0 0 574 0 574 199.92 287 199.92 287 391.28 0 391.28
+export CORE_AREA = 1.08 1.08 572.92 1.08 572.92 198.84 285.92 198.84 285.92 390.15 1.08 390.15
 
 # Timing repair at the floorplan, on wire load models, took minutes for little
 # gain. The buffers are removed instead and placement repairs the design.
 export REMOVE_ABC_BUFFERS = 1
 
+export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/pre_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(BLOCK_DIR)/pins.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
-export POST_FLOORPLAN_TCL = flow/lib/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/post_floorplan.tcl
 export POST_PDN_TCL = $(BLOCK_DIR)/bumps.tcl
 
 export MIN_ROUTING_LAYER = M2
@@ -77,3 +81,24 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.6
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = flow/lib/supply_check.tcl
+
+# clock tree
+# Port budgets count from the registers' mean clock arrival, so the SDC is read
+# again once the tree is built and timing is repaired after that.
+export FLOW_SDC = constraints/doa_top/flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(BLOCK_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 5
+
+# routing
+export SKIP_REPORT_METRICS = 0
+
+# final
+# The fakeram views have no layout, so their GDS cells stay empty. The platform
+# gives M8 and M9 no resistance, which stops the final report's drop analysis.
+export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(ANGLE_RESULTS)/6_final.gds
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl

@@ -21,15 +21,20 @@ proc port_names {patterns} {
     return [lsort -dictionary $names]
 }
 
+# The notch's lower edge is the top of the horizontal channel over the south row.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set partition_height [expr {[[[ord::get_db] findMaster doa_angle] getHeight] / double($dbu)}]
+set notch_y [expr {2.16 + $partition_height + 12.0}]
+
 # cube input
-# On the notch's west and south edges, within 60 um of its inner corner (287, 191.28).
+# On the notch's west and south edges, within 60 um of its inner corner.
 set cube [concat [port_names {clk_core rst_core_n cube_tvalid cube_tready cube_tlast cube_tuser}] [port_names cube_tdata*]]
-place_pin_row [lrange $cube 0 67] M4 286.9 192.0 286.9 251.0
-place_pin_row [lrange $cube 68 end] M5 288.0 191.18 347.0 191.18
+place_pin_row [lrange $cube 0 67] M4 286.9 [expr {$notch_y + 0.72}] 286.9 [expr {$notch_y + 59.72}]
+place_pin_row [lrange $cube 68 end] M5 288.0 [expr {$notch_y - 0.1}] 347.0 [expr {$notch_y - 0.1}]
 
 # point output
 # West edge, at the horizontal channel between P1 and P0.
-place_pin_row [port_names point_*] M4 0.1 179.6 0.1 190.9
+place_pin_row [port_names point_*] M4 0.1 [expr {$notch_y - 11.68}] 0.1 [expr {$notch_y - 0.38}]
 
 # register port
 # South edge, at the channel between P1 and P2.

@@ -9,12 +9,17 @@ set dbu [$block getDbUnitsPerMicron]
 # Where two partitions share a channel, each gets the half on its own side.
 # The strips are no regions: the global placer diverged with them (GPL-0304),
 # and as fences they kept the link registers out of the channels (DPL-0034).
-set strips {
-    u_angle1 {93.0 179.28 183.924 185.268   183.924 90.7 189.924 179.28}
-    u_angle0 {93.0 185.268 183.924 191.256  183.924 191.256 195.924 279.8}
-    u_angle2 {195.924 179.28 286.8 191.256  189.924 90.7 195.924 179.28}
-    u_angle3 {389.652 179.28 480.5 191.256  377.688 90.7 389.652 179.28}
-}
+set height [expr {[[[ord::get_db] findMaster doa_angle] getHeight] / double($dbu)}]
+set row_top [expr {2.16 + $height}]
+set middle [expr {$row_top + 5.988}]
+set notch_y [expr {$row_top + 11.976}]
+set pins_low [expr {2.16 + $height / 2 - 0.02}]
+set pins_high [expr {$notch_y + $height / 2 - 0.02}]
+set strips [list \
+    u_angle1 [list 93.0 $row_top 183.924 $middle  183.924 $pins_low 189.924 $row_top] \
+    u_angle0 [list 93.0 $middle 183.924 $notch_y  183.924 $notch_y 195.924 $pins_high] \
+    u_angle2 [list 195.924 $row_top 286.8 $notch_y  189.924 $pins_low 195.924 $row_top] \
+    u_angle3 [list 389.652 $row_top 480.5 $notch_y  377.688 $pins_low 389.652 $row_top]]
 foreach {name boxes} $strips {
     set index [string index $name end]
     set partition [$block findInst $name]
@@ -27,7 +32,6 @@ foreach {name boxes} $strips {
         if {![string match "link*$index*.u_link.u_*clamp.*" [$inst getName]]} {
             continue
         }
-        # Timing-driven placement may have buffered the pin's net.
         set pin NULL
         set net [[$inst findITerm A] getNet]
         for {set depth 0} {$depth < 8 && $pin eq "NULL" && $net ne "NULL"} {incr depth} {
@@ -47,6 +51,9 @@ foreach {name boxes} $strips {
         if {$pin eq "NULL"} {
             error "clamp [$inst getName] is not driven by $name"
         }
+        if {$depth != 1} {
+            error "clamp [$inst getName] is driven by $name through buffers"
+        }
         set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
         set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
         set nearest ""
@@ -65,4 +72,86 @@ foreach {name boxes} $strips {
         incr count
     }
     puts "clamps of $name: $count moved"
+}
+
+
+# power control
+# The rail controller's request and acknowledge are timed on clk_core with 450 ps
+# outside, which leaves no room for the wire from the top area to the south
+# edge. The acknowledge register and the request's driver with its registers are
+# moved next to their pins, and the rest of the sequencer gets the whole period.
+proc move_near_pin {inst port} {
+    set pin [lindex [$port getBPins] 0]
+    set box [$pin getBBox]
+    set x [expr {[$box xMin] - [[$inst getMaster] getWidth] / 2}]
+    set y [expr {max([$box yMax], 2160)}]
+    $inst setLocation $x $y
+    puts "moved [$inst getName] next to [$port getName]"
+}
+
+proc is_buffer {inst} {
+    return [string match "BUF*" [[$inst getMaster] getName]]
+}
+
+# the acknowledge's loads, through port buffers, up to its register
+set ack [$block findBTerm pwr_ang_ack]
+set nets [list [$ack getNet]]
+while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        move_near_pin $inst $ack
+        if {[is_buffer $inst]} {
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
+
+# the request's driver, through port buffers, and the registers that feed it
+set req [$block findBTerm pwr_ang_req]
+set net [$req getNet]
+set driver ""
+while {$driver eq ""} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+        }
+    }
+    move_near_pin $inst $req
+    if {[is_buffer $inst]} {
+        set net [[$inst findITerm A] getNet]
+    } else {
+        set driver $inst
+    }
+}
+# The scan flops give only QN, so an inverter, and buffers from global
+# placement, may stand between a register and the request's driver.
+foreach input [$driver getITerms] {
+    set net [$input getNet]
+    if {![$input isInputSignal] || $net eq "NULL"} {
+        continue
+    }
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set source NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source [$iterm getInst]
+            }
+        }
+        if {$source eq "NULL"} {
+            break
+        }
+        move_near_pin $source $req
+        if {[[$source getMaster] isSequential]} {
+            break
+        }
+        set through [$source findITerm A]
+        if {$through eq "NULL"} {
+            break
+        }
+        set net [$through getNet]
+    }
 }

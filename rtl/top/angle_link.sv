@@ -17,6 +17,7 @@ module angle_link #(
   output logic         angle_rst_n,
 
   input  logic         isolate,
+  input  logic         test_mode,
   input  logic         det_credit,
   input  logic         pk_valid,
   input  logic [7:0]   pk_row,
@@ -94,9 +95,10 @@ module angle_link #(
     .q      (clamped)
   );
 
+  // the chain outputs are held low outside test mode, so they never toggle in operation
   iso_clamp #(.WIDTH(4)) u_scan_clamp (
     .d      (scan_out),
-    .enable (!isolate),
+    .enable (test_mode && !isolate),
     .q      (scan_out_clamped)
   );
 

@@ -470,6 +470,7 @@ module doa_top (
       .partition_reset_n (partition_reset_n),
       .angle_rst_n       (angle_rst_n[p]),
       .isolate           (isolate),
+      .test_mode         (test_mode),
       .det_credit        (angle_det_credit[p]),
       .pk_valid          (angle_pk_valid[p]),
       .pk_row            (angle_pk_row[p]),

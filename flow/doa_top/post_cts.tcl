@@ -1,0 +1,80 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# memory clocks
+# Each memory takes the clock of the nearest leaf of its clock's register tree.
+foreach {name net_name} $::memory_clocks {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set nearest NULL
+    foreach leaf [$block getInsts] {
+        if {![string match "clkbuf_leaf_*_${net_name}_regs" [$leaf getName]]} {
+            continue
+        }
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "NULL" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    if {$nearest eq "NULL"} {
+        error "no register leaf of $net_name for $name"
+    }
+    [$inst findITerm clk] connect [[$nearest findITerm Y] getNet]
+    puts [format "%s clocked from %s, %.1f um away" $name [$nearest getName] [expr {$best / double($dbu)}]]
+}
+
+# partition clock balance
+# The partitions are clocked through their clock gates, which the tree builder
+# takes as single sinks, so it cannot allow for the partitions' own trees. Their
+# timing views give that latency (the mean of the shortest and longest clock
+# tree path). The top's register tree is delayed at its root until the top's
+# registers and the partitions' registers see the same mean clock arrival at the
+# slow corner, within half a buffer.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set view [open $::env(ANGLE_RESULTS)/doa_angle_slow.lib]
+set text [read $view]
+close $view
+if {![regexp {pin\("clk_core"\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> shortest longest]} {
+    error "no clock tree path in the partition's slow view"
+}
+set internal [expr {($shortest + $longest) / 2.0}]
+
+proc partition_arrival {internal} {
+    sta::worst_slack_cmd max
+    set sum 0.0
+    foreach index {0 1 2 3} {
+        set vertex [lindex [[get_pins u_angle$index/clk_core] vertices] 0]
+        set arrival [dict get [::clock_arrival::at_vertex $vertex rise] clk_core slow]
+        set sum [expr {$sum + [sta::time_sta_ui $arrival]}]
+    }
+    return [expr {$sum / 4 + $internal}]
+}
+
+proc top_arrival {} {
+    return [mean_clock_arrival clk_core slow]
+}
+
+set stage 0
+set step 0.0
+while {1} {
+    set partitions [partition_arrival $internal]
+    set top [top_arrival]
+    puts [format "clock balance %d: partition registers %.1f ps, top registers %.1f ps" $stage $partitions $top]
+    if {$partitions - $top < $step / 2 || $stage >= 12} {
+        break
+    }
+    incr stage
+    insert_buffer -net clk_core_regs -buffer_cell BUFx4_ASAP7_75t_L \
+        -buffer_name clkdelay_$stage -net_name clkdelay_net_$stage
+    estimate_parasitics -placement
+    set step [expr {[top_arrival] - $top}]
+}
+detailed_placement
+
+source flow/lib/post_cts.tcl

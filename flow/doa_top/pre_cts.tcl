@@ -1,0 +1,14 @@
+# memory clocks
+# The tree builder puts the four memories on one tree with the partitions' clock
+# gates, which it balances apart from the registers. The memories are taken off
+# the clock here and hung on the register tree's leaves once it is built.
+set ::memory_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni {fakeram_256x64 fakeram7_256x32}} {
+        continue
+    }
+    set iterm [$inst findITerm clk]
+    lappend ::memory_clocks [$inst getName] [[$iterm getNet] getName]
+    $iterm disconnect
+}
+puts "memory clock pins taken off the tree: [expr {[llength $::memory_clocks] / 2}]"

@@ -1,0 +1,220 @@
+set script [info script]
+source $::env(FLOW_VARS)
+source $::env(PLATFORM_TCL)
+
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+    }
+}
+
+# timing check
+# Each check is a session of its own, because an SDC can't be unloaded and a
+# sign-off SDC finds its reference pins from the clock arrivals as it is read.
+# The layout is extracted afresh, and the SPEF is read again after the SDC,
+# which would otherwise leave its port loads timed wrongly.
+if {[info exists ::env(ECO_CHECK_ODB)]} {
+    read_db $::env(ECO_CHECK_ODB)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(ECO_CHECK_SPEF)
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+    set ::clock_tree_built 1
+    read_sdc $::env(ECO_CHECK_SDC)
+    set_propagated_clock [all_clocks]
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+
+    set figures {}
+    foreach corner $::env(CORNERS) {
+        set scene [sta::find_scene $corner]
+        foreach {check side} {setup max hold min} {
+            dict set figures ${check}_wns_$corner [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            dict set figures ${check}_tns_$corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        }
+    }
+    dict set figures setup_endpoints [sta::endpoint_violation_count max]
+    dict set figures hold_endpoints [sta::endpoint_violation_count min]
+    dict set figures slew_pins [sta::max_slew_violation_count]
+    dict set figures cap_pins [sta::max_capacitance_violation_count]
+
+    report_checks -path_delay max -group_path_count 5 -format end
+    report_checks -path_delay min -group_path_count 5 -format end
+    report_check_types -max_slew -max_capacitance -violators -max_count 10
+
+    set result [open $::env(ECO_CHECK_RESULT) w]
+    puts $result $figures
+    close $result
+    exit
+}
+
+set source $::env(ECO_SOURCE)
+set out $::env(ECO_OUT)
+set sdc_files [expr {[info exists ::env(ECO_SDC_FILES)] ? $::env(ECO_SDC_FILES) : {}}]
+file mkdir $out
+
+proc check_timing {odb sdc label} {
+    global script out
+    set ::env(ECO_CHECK_ODB) $odb
+    set ::env(ECO_CHECK_SDC) $sdc
+    set ::env(ECO_CHECK_SPEF) $out/eco_$label.spef
+    set ::env(ECO_CHECK_RESULT) $out/eco_$label.figures
+    file delete $::env(ECO_CHECK_RESULT)
+    set log $out/eco_$label.log
+    exec openroad -no_init -threads [ord::thread_count] -exit $script >& $log
+    unset ::env(ECO_CHECK_ODB)
+    set result [open $::env(ECO_CHECK_RESULT)]
+    set figures [read $result]
+    close $result
+    puts "eco: $label: $figures"
+    return $figures
+}
+
+proc sdc_label {sdc} {
+    return [file rootname [file tail $sdc]]
+}
+
+# timing before
+set before [dict create flow [check_timing $source/6_1_fill.odb $source/6_1_fill.sdc before_flow]]
+foreach sdc $sdc_files {
+    dict set before [sdc_label $sdc] [check_timing $source/6_1_fill.odb $sdc before_[sdc_label $sdc]]
+}
+
+read_db $source/6_1_fill.odb
+read_sdc $source/6_1_fill.sdc
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# parasitics
+# The placement estimate goes first, so that the nets that repair changes are
+# estimated again while every other net keeps its extracted RC from the SPEF.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $out/eco_before_flow.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# cells and connections before repair
+set block [ord::get_db_block]
+set cells {}
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set connections {}
+foreach iterm [$block getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+        dict set connections [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$net getName]
+    }
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# repair
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing -hold -hold_margin 8 -verbose
+repair_timing -setup -setup_margin 5 -verbose
+
+# legalize new and resized cells
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+        && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# touched nets
+set touched {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set moved [expr {![dict exists $cells $name] || [dict get $cells $name] ne $now}]
+    incr changed_cells $moved
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set pin $name/[[$iterm getMTerm] getName]
+        set was [expr {[dict exists $connections $pin] ? [dict get $connections $pin] : ""}]
+        if {$moved || $was ne [$net getName]} {
+            dict set touched [$net getName] 1
+            if {$was ne ""} {
+                dict set touched $was 1
+            }
+        }
+    }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "eco: $changed_cells cells new, resized or moved; wires of $rerouted nets removed"
+
+# incremental route
+global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+set route_args [list -output_drc $out/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+}
+set violations [drt::detailed_route_num_drvs]
+set antennas [check_antennas -report_file $out/eco_antennas.rpt]
+if {$violations > 0 || $antennas > 0 || ![design_is_routed -verbose]} {
+    error "eco: incremental route left $violations violations, $antennas antenna violations or unrouted nets"
+}
+
+# fill
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $out/6_1_fill.odb
+write_sdc -no_timestamp $out/6_1_fill.sdc
+
+# timing after
+set after [dict create flow [check_timing $out/6_1_fill.odb $out/6_1_fill.sdc after_flow]]
+foreach sdc $sdc_files {
+    dict set after [sdc_label $sdc] [check_timing $out/6_1_fill.odb $sdc after_[sdc_label $sdc]]
+}
+
+# before and after
+proc figure {value} {
+    if {[string is integer $value]} {
+        return $value
+    }
+    return [format %.2f $value]
+}
+puts [format "%-6s %-18s %10s %10s" sdc figure before after]
+dict for {label figures} $before {
+    dict for {key value} $figures {
+        puts [format "%-6s %-18s %10s %10s" $label $key [figure $value] [figure [dict get $after $label $key]]]
+    }
+}
