@@ -247,8 +247,24 @@ test:
 	$(MAKE) -j2 early-angle early-top
 	$(MAKE) check-floorplan
 
-# stages not written yet
-.PHONY: cts route final signoff
-cts route final signoff:
-	@echo "make $@: this stage of the flow is not written yet" >&2
-	@exit 1
+# sign-off
+# Rebuilds both levels to GDS from the committed files, then runs the sign-off
+# command on each level and the project's own checks on the final databases.
+# It takes hours and runs outside CI. Every part runs, and the target fails at
+# the end if any part failed.
+final_checks = scan-shift-angle scan-shift-top check-domains check-channels flat-timing ir-maps check-floorplan-routed
+final_vars = SCAN_TOP_ODB=$(top_results)/6_final.odb CHANNELS_ODB=$(top_results)/6_final.odb
+
+.PHONY: signoff check-floorplan-routed
+signoff: $(angle_work)/abstract.done $(top_work)/final.done macro-libs
+	status=0; \
+	signoff run signoff/doa_angle.toml -j $(NUM_CORES) --out build/signoff/doa_angle || status=1; \
+	signoff run signoff/doa_top.toml -j $(NUM_CORES) --out build/signoff/doa_top || status=1; \
+	for check in $(final_checks); do $(MAKE) $$check $(final_vars) || status=1; done; \
+	python3 scripts/check_slvt.py $(angle_results)/6_final.v || status=1; \
+	python3 scripts/check_slvt.py $(top_results)/6_final.v || status=1; \
+	exit $$status
+
+check-floorplan-routed: $(angle_work)/final.done $(angle_vars)
+	CHECK_ODB=$(angle_results)/6_final.odb CHECK_VARS=$(angle_vars) \
+	    $(OPENROAD) scripts/check_floorplan.tcl

@@ -26,15 +26,16 @@ R6   Peaks of frame F can leave after the first points of      medium   a new fr
      point_tlast.                                                       flag; an empty frame gives one empty point
 R7   A core reset alone leaves the partitions with stale       high     sequencer reset state holds isolation and partition     ``+test=core_reset``, ``+test=resets_random``
      slots and the rail handshake with a stale acknowledge.             reset; every power-up waits for pwr_ang_ack low first
-R8   Test mode opens the clamps with VDD_ANG off, and scan     high     in test mode a kept gate holds pwr_ang_req high and     four-state power-cycle simulation (planned,
-     shift toggles the rail request.                                    isolation is released only while pwr_ang_ack is high    final netlist), scan shift simulation (planned)
+R8   Test mode opens the clamps with VDD_ANG off, and scan     high     in test mode a kept gate holds pwr_ang_req high and     four-state check on the RTL (``scripts/xprop_check.sh``),
+     shift toggles the rail request.                                    isolation is released only while pwr_ang_ack is high;   scan shift simulation through all 20 chains of the
+                                                                        the acknowledge register is kept off the chains         final netlists (``make scan-shift-top``)
 R9   reg port budgets of 2.5 ns cannot be met through a        high     every reg port registered on clk_reg at the             sign-off timing in every mode,
      0.909 ns crossing.                                                 pins; only register-to-register crossings               ``+test=regport``
                                                                         carry the bound
-R10  A partition outline set at synthesis misses 53% after     medium   partition planned at 182 by 173 um; outline fixed at    utilization check on the routed partition
-     routing because of hold buffers and growth.                        RTL freeze from the routed area                         (planned with the first full pass)
-R11  Macro power is counted twice in the IR load.              medium   run-time copies of the fakeram Liberty without power    power run record (planned with the first full
-                                                                        groups                                                  pass)
+R10  A partition outline set at synthesis misses 53% after     medium   outline fixed at 181.764 by 185.76 um from the routed   utilization check on the routed partition
+     routing because of hold buffers and growth.                        area of run angle-d (17,180 um2 at 53%)                 (``make check-floorplan-routed``), runs angle-d, angle-e
+R11  Macro power is counted twice in the IR load.              medium   run-time copies of the fakeram Liberty without power    sign-off power and IR runs (``make macro-libs``);
+                                                                        groups                                                  partition power 76.5 to 42.8 mW on angle-d
 S1   A mode change at a frame boundary hangs the drain when    high     the mode is latched at each frame's first beat and      ``+test=power`` (ANGLE_RUN and ANGLE_POWER
      frames arrive back to back, and a frame started at the             carried with the frame; only angle frames are written   cleared in mid-stream with continuous input)
      dispatcher's boundary uses stale bank data.                        into partitions; every mask of an angle frame is sent

@@ -283,6 +283,7 @@ After DRAIN the sequencer enters IDLE if ANGLE_POWER is still set, and POWER_DOW
 State changes between IDLE, RUNNING and DRAIN happen only between frames at the input, so every point of one frame has the same kind.
 
 Each partition output bit passes a kit AND cell in the wrapper ``iso_clamp`` in the top, whose other input is low while isolation is on, so the clamp value is 0.
+``pwr_ang_req`` is driven from a register next to its pin, one cycle after the sequencer's request.
 In test mode ``pwr_ang_req`` is forced high by a kept OR cell, and isolation is released only while ``pwr_ang_ack`` is high.
 
 Memory BIST

@@ -61,3 +61,19 @@ check-domains: $(DOMAINS_ODB) $(DOMAINS_PARTITION)
 	$(domains_check) --expect-fail --work $(domains)/spliced tests/cases/checks/domains_spliced_flop.v \
 	    > $(domains)/spliced.log
 	grep -q '^FAIL chain 6: top flop .* on a partition chain' $(domains)/spliced.log
+
+# channels between the partitions of the top
+# The negative input moves u_angle2 1 um east, which opens its west channel to 13 um.
+CHANNELS_ODB ?= $(top_results)/6_final.odb
+channels = $(CHECKS_WORK)/channels
+
+.PHONY: check-channels
+check-channels: $(CHANNELS_ODB)
+	mkdir -p $(channels)
+	CHECK_ODB=$< $(OPENROAD) scripts/check_channels.tcl | tee $(channels)/check.log
+	printf '%s\n' 'read_db $<' 'set inst [[ord::get_db_block] findInst u_angle2]' \
+	    '$$inst setPlacementStatus PLACED' 'lassign [$$inst getLocation] x y' \
+	    '$$inst setLocation [expr {$$x + 1000}] $$y' 'write_db $(channels)/moved.odb' > $(channels)/move.tcl
+	$(OPENROAD) $(channels)/move.tcl > $(channels)/move.log
+	! CHECK_ODB=$(channels)/moved.odb $(OPENROAD) scripts/check_channels.tcl > $(channels)/moved.log
+	grep -q 'FAIL channel between' $(channels)/moved.log

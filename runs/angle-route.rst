@@ -9,18 +9,18 @@ The die had been made 17 um taller than the trial one, because the placed trial 
 The tree used BUFx12, BUFx8 and BUFx4 in LVT, with clock wires estimated on M5.
 Timing was repaired after the tree with the flow's SDC read again, so that the port budgets counted from the mean clock arrival.
 
-==================================== ==============
-figure                               angle-d
-==================================== ==============
-setup after the tree (placement RC)  +5.0 ps
-hold after the tree (placement RC)   +12.0 ps
-hold buffers after the tree          1,895
-setup at global route                -20.8 ps, 4 endpoints
-global route overflow                0
-detailed route violations            0
-setup, final report (flow, 2 corners) -4.7 ps, 1 endpoint
-design area at global route          17,180 um2, 49.7% of the core
-==================================== ==============
+======================================= ================================
+figure                                  angle-d
+======================================= ================================
+setup after the tree (placement RC)     +5.0 ps
+hold after the tree (placement RC)      +12.0 ps
+hold buffers after the tree             1,895
+setup at global route                   -20.8 ps, 4 endpoints
+global route overflow                   0
+detailed route violations               0
+setup, final report (flow, 2 corners)   -4.7 ps, 1 endpoint
+design area at global route             17,180 um2, 49.7% of the core
+======================================= ================================
 
 The sign-off command was then run on the layout, timing, logic and deck groups (``--only logic,layout,timing,decks``).
 Setup held inside the partition at every corner, but it failed on these items::

@@ -61,7 +61,7 @@ proc top_arrival {} {
 }
 
 set stage 0
-set step 0.0
+set step 25.0
 while {1} {
     set partitions [partition_arrival $internal]
     set top [top_arrival]

@@ -1,3 +1,20 @@
+# partition pins
+# The nets from the partition pins to their clamps were held through placement.
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "doa_angle"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            incr released
+        }
+    }
+}
+puts "partition output nets released: $released"
+
 # memory clocks
 # The tree builder puts the four memories on one tree with the partitions' clock
 # gates, which it balances apart from the registers. The memories are taken off

@@ -12,14 +12,23 @@ foreach corner $::env(CORNERS) {
 # timing check
 # Each check is a session of its own, because an SDC can't be unloaded and a
 # sign-off SDC finds its reference pins from the clock arrivals as it is read.
-# The layout is extracted afresh, and the SPEF is read again after the SDC,
-# which would otherwise leave its port loads timed wrongly.
+# The first check of a layout extracts it, and the others read its SPEF. The
+# SPEF is read again after the SDC, which would otherwise leave its port loads
+# timed wrongly.
 if {[info exists ::env(ECO_CHECK_ODB)]} {
     read_db $::env(ECO_CHECK_ODB)
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    check_placement -verbose
+    if {![design_is_routed -verbose]} {
+        error "eco: $::env(ECO_CHECK_ODB) has unrouted nets"
+    }
+    set antennas [check_antennas]
+
     set spef $::env(ECO_CHECK_SPEF)
-    write_spef $spef
+    if {![file exists $spef]} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $spef
+    }
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
@@ -30,7 +39,7 @@ if {[info exists ::env(ECO_CHECK_ODB)]} {
         read_spef -corner $corner $spef
     }
 
-    set figures {}
+    set figures [dict create antenna_violations $antennas]
     foreach corner $::env(CORNERS) {
         set scene [sta::find_scene $corner]
         foreach {check side} {setup max hold min} {
@@ -58,11 +67,12 @@ set out $::env(ECO_OUT)
 set sdc_files [expr {[info exists ::env(ECO_SDC_FILES)] ? $::env(ECO_SDC_FILES) : {}}]
 file mkdir $out
 
-proc check_timing {odb sdc label} {
+proc check_timing {odb sdc state label} {
     global script out
+    set label ${state}_$label
     set ::env(ECO_CHECK_ODB) $odb
     set ::env(ECO_CHECK_SDC) $sdc
-    set ::env(ECO_CHECK_SPEF) $out/eco_$label.spef
+    set ::env(ECO_CHECK_SPEF) $out/eco_$state.spef
     set ::env(ECO_CHECK_RESULT) $out/eco_$label.figures
     file delete $::env(ECO_CHECK_RESULT)
     set log $out/eco_$label.log
@@ -80,9 +90,10 @@ proc sdc_label {sdc} {
 }
 
 # timing before
-set before [dict create flow [check_timing $source/6_1_fill.odb $source/6_1_fill.sdc before_flow]]
+file delete $out/eco_before.spef $out/eco_after.spef
+set before [dict create flow [check_timing $source/6_1_fill.odb $source/6_1_fill.sdc before flow]]
 foreach sdc $sdc_files {
-    dict set before [sdc_label $sdc] [check_timing $source/6_1_fill.odb $sdc before_[sdc_label $sdc]]
+    dict set before [sdc_label $sdc] [check_timing $source/6_1_fill.odb $sdc before [sdc_label $sdc]]
 }
 
 read_db $source/6_1_fill.odb
@@ -96,7 +107,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # estimated again while every other net keeps its extracted RC from the SPEF.
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $out/eco_before_flow.spef
+    read_spef -corner $corner $out/eco_before.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -200,9 +211,9 @@ write_db $out/6_1_fill.odb
 write_sdc -no_timestamp $out/6_1_fill.sdc
 
 # timing after
-set after [dict create flow [check_timing $out/6_1_fill.odb $out/6_1_fill.sdc after_flow]]
+set after [dict create flow [check_timing $out/6_1_fill.odb $out/6_1_fill.sdc after flow]]
 foreach sdc $sdc_files {
-    dict set after [sdc_label $sdc] [check_timing $out/6_1_fill.odb $sdc after_[sdc_label $sdc]]
+    dict set after [sdc_label $sdc] [check_timing $out/6_1_fill.odb $sdc after [sdc_label $sdc]]
 }
 
 # before and after

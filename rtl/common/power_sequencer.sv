@@ -29,6 +29,7 @@ module power_sequencer (
     logic       clock_enable_reg;
     logic       partition_reset_n_reg;
     logic       request_reg;
+    logic       request_pin_reg;
 
     // the reset state is OFF with the partition clocks following pwr_ang_ack, so that a
     // core reset with the rail up also resets the partitions. power-up then waits for ack low.
@@ -143,8 +144,17 @@ module power_sequencer (
     // data then. the kept OR holds the rail request high through shift.
     assign isolate = test_mode ? !pwr_ang_ack : isolate_reg;
 
+    // the request leaves through a register of its own, which stands at the pin
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            request_pin_reg <= 1'b0;
+        end else begin
+            request_pin_reg <= request_reg;
+        end
+    end
+
     keep_or u_request_keep (
-        .a(request_reg),
+        .a(request_pin_reg),
         .b(test_mode),
         .y(pwr_ang_req)
     );

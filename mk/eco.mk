@@ -1,0 +1,62 @@
+# timing and electrical repair on the routed database
+# Each level's ECO reads the routed 6_1_fill of the base variant and writes that
+# of the eco variant, from which ORFS writes the final database, netlist, SPEF
+# and GDS.
+eco = FLOW_VARS=$1 ECO_SOURCE=$2 ECO_OUT=$3 ECO_SDC_FILES='$4' $(OPENROAD) flow/lib/eco.tcl
+
+# The route check of the ECO must also fail where it should, once on a copy of
+# the routed database that has lost the wire of one signal net.
+define eco_negative
+mkdir -p $3
+printf '%s\n' 'read_db $2/6_1_fill.odb' \
+    'foreach net [[ord::get_db_block] getNets] {' \
+    '    if {[$$net getSigType] eq "SIGNAL" && [$$net getWire] ne "NULL"} {' \
+    '        odb::dbWire_destroy [$$net getWire]' \
+    '        break' \
+    '    }' \
+    '}' \
+    'write_db $3/unrouted.odb' > $3/unroute.tcl
+$(OPENROAD) $3/unroute.tcl > $3/unroute.log
+! FLOW_VARS=$1 ECO_CHECK_ODB=$3/unrouted.odb ECO_CHECK_SDC=$2/6_1_fill.sdc ECO_CHECK_SPEF=$3/unrouted.spef \
+    ECO_CHECK_RESULT=$3/unrouted.figures $(OPENROAD) flow/lib/eco.tcl > $3/check.log 2>&1
+grep -q 'has unrouted nets' $3/check.log
+endef
+
+# partition
+# mbist.sdc is func.sdc read unchanged, so it is not timed a second time.
+angle_eco = $(angle_work)/results/asap7/doa_angle/eco
+angle_eco_logs = $(angle_work)/logs/asap7/doa_angle/eco
+angle_eco_sdc = constraints/doa_angle/func.sdc constraints/doa_angle/scan.sdc
+
+$(angle_work)/eco.hash: $(angle_work)/final.hash FORCE
+	@{ cat $<; cat flow/lib/eco.tcl; } | $(update_stamp)
+
+$(angle_work)/eco.done: $(angle_work)/eco.hash $(angle_work)/final.done $(angle_vars) $(call rebuild_if_missing,$(angle_eco)/6_final.gds)
+	$(call eco_negative,$(angle_vars),$(angle_results),$(angle_eco)/negative)
+	mkdir -p $(angle_eco_logs)
+	$(call eco,$(angle_vars),$(angle_results),$(angle_eco),$(angle_eco_sdc)) > $(angle_eco_logs)/6_0_eco.log
+	$(angle) FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
+
+# top
+top_vars = $(top_work)/objects/asap7/doa_top/base/vars.tcl
+top_eco = $(top_work)/results/asap7/doa_top/eco
+top_eco_logs = $(top_work)/logs/asap7/doa_top/eco
+top_eco_sdc = constraints/doa_top/func.sdc constraints/doa_top/angle_off.sdc constraints/doa_top/scan.sdc
+
+$(top_vars): $(top_config)
+	$(top) vars PRESERVE_PATHS=1 >/dev/null
+
+$(top_work)/eco.hash: $(top_work)/final.hash FORCE
+	@{ cat $<; cat flow/lib/eco.tcl; } | $(update_stamp)
+
+$(top_work)/eco.done: $(top_work)/eco.hash $(top_work)/final.done $(top_vars) $(call rebuild_if_missing,$(top_eco)/6_final.gds)
+	$(call eco_negative,$(top_vars),$(top_results),$(top_eco)/negative)
+	mkdir -p $(top_eco_logs)
+	$(call eco,$(top_vars),$(top_results),$(top_eco),$(top_eco_sdc)) > $(top_eco_logs)/6_0_eco.log
+	$(top) FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
+
+.PHONY: eco-angle eco-top
+eco-angle: $(angle_work)/eco.done
+eco-top: $(top_work)/eco.done
