@@ -33,7 +33,8 @@ Each gap holds one bank of slot 0 and one of slot 1, with the write and read reg
 Banks 0 to 3 hold slot 0 and banks 4 to 7 slot 1, and pair j holds banks j and j+4, so a slot's write traffic and the other slot's lane reads are spread over all four gaps.
 The weights and beams macros and the lanes are above the bank row, and the signal pins are on the north edge's east half and the east edge's north half, so the logic core is in the north-east corner.
 
-The partition routes signals on M1 to M6. Its grid has M1 rails and M2 to M6 straps, with the supply pins on M6.
+The partition routes signals on M1 to M6. Its grid has M1 and M2 rails, M5 straps at a 2.7 um pitch and M6 straps at a 5.4 um pitch, with the supply pins on the M6 straps.
+The M5 straps end at the core, so the north edge's M5 signal pins never touch them. At a 5.4 um M5 pitch the drop inside the partition was 0.54% (run angle-e) against its 0.4% share, with the worst cells in the gaps between facing banks.
 
 Top
 ---
@@ -62,4 +63,34 @@ partition to top   600 ps    282 ps    partition: output register, port buffer; 
 Both shares add to 882 ps, the period less the 27 ps of setup uncertainty.
 The partition's SDC states them as input and output delays of 600 ps against the mean clock arrival, with minimum delays of 0.
 ``scan_en`` and ``test_mode`` are static in functional operation and have 0 ps. In scan mode every port has 2.5 ns, the tester's budget.
+In the top's functional modes the scan ports have 0 ps, because the partitions' chain outputs pass their clamps only in test mode and the chain inputs reach only scan inputs.
+
+Clock
+-----
+
+Each partition is clocked through a clock gate in the top, and its own tree adds about 280 ps at the slow corner (the mean of the shortest and longest clock tree path in its timing view).
+The top's tree builder treats the gate as a single sink, so after the tree the flow compares the mean clock arrival of the top's registers with that of the partitions' registers and delays the top's register tree at its root when the partitions are later by more than half a buffer.
+The top's four memories are taken off the clock before the tree is built and are then clocked from the nearest leaf of the register tree, so that they do not join the tree of the clock gates.
+The rail request and acknowledge registers are placed next to their pins on the south edge, because their 450 ps outside budget leaves no time for the wire from the top area.
+
+Power grid and bumps
+--------------------
+
+The top adds M7 straps over its own area and over each partition, where they meet the partition's M6 pins, and an M8 and M9 mesh of VDD, VDD_ANG and VSS over the whole L.
+Every strap of a net crosses every other strap of that net, so the four partitions' VDD_ANG and the VSS of both domains are joined in metal.
+
+The bumps stand on a 50 um array that starts 25 um from the south-west corner, one 16 um pad a site, over the whole L except the notch.
+VSS takes the sites whose column and row add to an even number. Of the others, a site over a partition feeds VDD_ANG and any other site VDD.
+Each bump is a set of feed points on the M9 straps of its net under the pad. The M9 pitch of 12.5 um puts straps of all three nets under every pad.
+
+======== ===== =========================================================
+net      bumps sites
+======== ===== =========================================================
+VSS      34    every other site, over partitions and the top alike
+VDD_ANG  30    odd sites over a partition
+VDD      4     odd sites over the top area, none falls on a channel
+======== ===== =========================================================
+
+VDD has only these four bumps, and it reaches the channels over the M8 and M9 mesh. Its drop is judged at the top's sign-off with the bumps as the only feed points.
+The outline (partition 181.764 by 185.76 um, L 574 by 391.28 um) and this bump map are fixed from RTL freeze on.
 

@@ -7,6 +7,7 @@ Four copies of the hardened partition ``doa_angle`` (``u_angle0`` to ``u_angle3`
 The partitions sit on the switchable rail VDD_ANG. The top stays on VDD and can run without them in detection-only operation.
 
 Ports, registers and link protocols are in the interface chapter.
+The RTL of both levels is frozen, together with the partition outline, the top's L and the bump map of the floorplan chapter. A change to any of them from here on is an ECO, with its own sign-off configuration.
 
 Data flow
 ---------
@@ -283,6 +284,7 @@ After DRAIN the sequencer enters IDLE if ANGLE_POWER is still set, and POWER_DOW
 State changes between IDLE, RUNNING and DRAIN happen only between frames at the input, so every point of one frame has the same kind.
 
 Each partition output bit passes a kit AND cell in the wrapper ``iso_clamp`` in the top, whose other input is low while isolation is on, so the clamp value is 0.
+Each partition's link registers the sequencer's isolation next to its clamps, so a clamp follows the sequencer one cycle later. The sequencer's steps last many cycles, so the extra cycle changes no order of events.
 ``pwr_ang_req`` is driven from a register next to its pin, one cycle after the sequencer's request.
 In test mode ``pwr_ang_req`` is forced high by a kept OR cell, and isolation is released only while ``pwr_ang_ack`` is high.
 

@@ -69,3 +69,9 @@ ir-maps:
 	for csv in $(ir_run)/ir/*.voltage.csv; do \
 	    python3 scripts/ir_map.py --supply $(ir_supply) $$csv $(ir_maps)/$$(basename $$csv .voltage.csv).png; \
 	done
+
+# layout pictures for the run records
+.PHONY: pictures
+pictures:
+	klayout -zz -r scripts/layout_png.py -rd gds=$(angle_results)/6_final.gds -rd png=runs/doa_angle_route.png -rd size=480
+	klayout -zz -r scripts/layout_png.py -rd gds=$(top_results)/6_final.gds -rd png=runs/doa_top_route.png -rd size=640

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made with 8 threads on the slow corner (ASAP7 SS) with the func constraints, at placement parasitics and ideal clocks unless the row says otherwise.
+Every run below was made with 8 threads. Placement rows give the slow corner (ASAP7 SS) with the func constraints, at placement parasitics and ideal clocks. Routed rows give the sign-off command's worst figures over every mode and corner, on its own extraction, unless the row says otherwise.
 Figures that involve the fakeram macros rest on their typical-only views and are estimates.
 
 ========= ========== ================ ========== ========== ============ ========= ========== ============== ===================
@@ -12,6 +12,10 @@ angle-b   doa_angle  detailed place   -37.1      -0.48      -11.2        0.194  
 angle-c   doa_angle  detailed place   -12.8      -0.054     -10.9        0.194     not run    16,828 placed  32,382 synth
 top-a     doa_top    synthesis        not run    not run    not run      not run   not run    5,457 synth    23,175 synth
 top-b     doa_top    detailed place   -875.0     -9.75      -5.4         0.098     not run    134,871        23,175 synth
+angle-d   doa_angle  GDS              -1.2       not read   -6.6         0         0          17,180 placed  see angle-route.rst
+angle-e   doa_angle  GDS              -0.8       -0.001     met          0         0          17,354 placed  not read
+angle-f   doa_angle  GDS, sign-off    +3.8       0          +7.2         0         0          17,355 placed  43,580 placed
 ========= ========== ================ ========== ========== ============ ========= ========== ============== ===================
 
-Records: ``angle-place.rst`` for the partition's placements, ``top-synthesis.rst`` and ``top-place.rst`` for the top.
+Records: ``angle-place.rst`` and ``angle-route.rst`` for the partition, ``top-synthesis.rst``, ``top-place.rst`` and ``top-route.rst`` for the top.
+The DRC count is the router's; the sign-off deck's result is in each record.

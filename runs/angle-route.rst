@@ -39,3 +39,51 @@ The constant output is the top bit of the peak power, which the specification ke
 
 The 49.7% utilization also showed that the die was taller than 53% needs.
 The next run (angle-e) therefore ends the M5 straps at the core, sets the die to 181.764 by 185.76 um from the routed area (17,180 um2 at 53% needs 32,415 um2 of core, and the core is 32,980 um2), gives repair 20% slew and capacitance margins, and raises the hold margin to 20 ps and the setup margin to 10 ps.
+
+Run angle-e
+-----------
+
+Run angle-e took the same RTL through the flow on the 181.764 by 185.76 um die, with the M5 straps ending at the core and the new margins.
+It routed to 52.6% with no router violations, and the flow's final report at both corners read -0.8 ps on one setup endpoint, with no slew, capacitance or fanout violation.
+Sign-off (``--only logic,layout,timing,decks``) then passed lvs, routing, structure, electrical, clocks, sdc, constrained, exceptions and power, and failed on two items::
+
+    fail setup/func/SS: -0.000766 ns (at least 0), u_scheduler.scan_reg[1]$_SDFFE_PP0P_/QN to u_scheduler.entry_mask_reg[0][63]$_DFFE_PP_/D; 1 of 10734 endpoints miss
+    fail drop/VSS: 0.55843 % (at most 0.4), 3.91 mV at clkload137 (109.971, 27.54)
+    fail drop/VDD: 0.542 % (at most 0.4), 3.79 mV at clkbuf_leaf_1_clk_core (45.846, 88.29)
+
+The drop map of angle-d put the worst drop in the 12 um gaps between facing banks, which hold the bank registers and most of the hold buffers on the fakeram inputs, and it spread over the logic in the north-east.
+The cells there reach the M5 straps over their M1 and M2 rails and a via stack at every strap crossing, so the number of straps sets the drop.
+Run angle-f halves the M5 pitch to 2.7 um and changes nothing else.
+
+Run angle-f
+-----------
+
+Run angle-f routed with one violation left after the third pass and none after the fourth.
+The die, the signal pins and their LEF shapes are those of angle-e, so the top could be planned on either.
+
+======================================= ================= ================= =================
+figure                                  angle-d           angle-e           angle-f
+======================================= ================= ================= =================
+die (um)                                181.764 x 194.4   181.764 x 185.76  181.764 x 185.76
+M5 strap pitch                          5.4 um            5.4 um            2.7 um
+hold buffers after the tree             1,895             not read          4,114
+setup at global route                   -20.8 ps          not read          -13.2 ps
+setup, final report (flow, 2 corners)   -4.7 ps           -0.8 ps           0.0 ps
+hold, final report (flow, 2 corners)    11 endpoints      3 endpoints       none
+utilization, routed                     49.7%             52.6%             52.6% (own check)
+static drop (sign-off)                  0.65% (VDD)       0.54% (VDD)       0.38%
+======================================= ================= ================= =================
+
+The full sign-off run on angle-f (``signoff run signoff/doa_angle.toml``, 6 threads, about 16 minutes) passed every check but ``record``, which failed only because ``runs/signoff.csv`` had no row yet; the run with ``--record`` wrote it.
+Its main figures::
+
+    setup_slack_ns 0.003794   (func and mbist, SS; TT +102 ps, FF +134 ps; scan +7.2 ns)
+    hold_slack_ns 0.007157    (FF; TT +10.7 ps, SS +15.3 ps)
+    clock_latency_ns 0.294    clock_skew_ns 0.052    port_skew_ns 0.019    clock_slew_ps 28.5
+    power_mw 45.79            macro_power_mw 26.51   workload_ns 20900 (the dense-scene frame)
+    ir_drop_pct 0.380 (limit 0.4)
+    utilisation_pct 52.62     placed_cells 39226     drc_violations 0    router_violations 0
+    mutants_percent 90.0      lines_percent 98.9     branches_percent 98.1
+
+The power and drop rest on the fakeram macros' specified figures and typical-only timing views, so they are estimates.
+The scan shift simulation (``make scan-shift-angle``) shifted all four chains of angle-e clean, 1188, 1189, 1188 and 1189 flops long; it was not repeated on angle-f, whose netlist comes from the same placement flow with another grid.

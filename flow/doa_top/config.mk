@@ -34,7 +34,7 @@ export SCAN_CHAINS = clk_core {16 17 18} clk_reg {19}
 # A chain never passes through the first stage of a synchronizer. The rail
 # acknowledge register stays off the chains too, because in test mode it
 # releases the partitions' clamps, which their chains pass during shift.
-export SCAN_EXCLUDE = u_reg_port.u_request_sync.meta_reg* u_reg_port.u_done_sync.meta_reg* pwr_ang_ack_q*
+export SCAN_EXCLUDE = u_reg_port.u_request_sync.meta_reg* u_reg_port.u_done_sync.meta_reg* pwr_ang_ack_q* link*.u_link.isolate_q*
 
 # The pins are placed by script at the floorplan, because the pin placer cannot
 # work on the L. Keeping the floorplan's variables tells the placement stage so.

@@ -131,6 +131,8 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # repair
+# Hold keeps 8 ps, because sign-off reads hold inside the partition 4 to 6 ps
+# worse once it is timed flat with the top.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 repair_timing -setup -setup_margin 5 -verbose

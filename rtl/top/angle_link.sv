@@ -89,16 +89,27 @@ module angle_link #(
 
   assign raw = {det_credit, pk_valid, pk_row, pk_doppler, pk_azimuth, pk_elevation, pk_power, pk_last, slot_free, bist_done, bist_fail};
 
+  // each link registers the isolation next to its clamps, one cycle after the sequencer
+  logic isolate_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      isolate_q <= 1'b1;
+    end else begin
+      isolate_q <= isolate;
+    end
+  end
+
   iso_clamp #(.WIDTH(OUTPUTS)) u_clamp (
     .d      (raw),
-    .enable (!isolate),
+    .enable (!isolate_q),
     .q      (clamped)
   );
 
   // the chain outputs are held low outside test mode, so they never toggle in operation
   iso_clamp #(.WIDTH(4)) u_scan_clamp (
     .d      (scan_out),
-    .enable (test_mode && !isolate),
+    .enable (test_mode && !isolate_q),
     .q      (scan_out_clamped)
   );
 

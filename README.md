@@ -4,22 +4,31 @@ Torbernite-DOA is the detection-and-angle point former of a 4-D imaging radar pr
 The top level `doa_top` takes the range-Doppler cube on a 128-bit AXI4-Stream, sums channel magnitudes into a row ring, runs a 2-D cell-averaging CFAR and turns detections into 64-bit points on a 64-bit AXI4-Stream.
 Four placed copies of one hardened partition, `doa_angle`, hold the channel vectors of their rows and form a 32 by 8 azimuth-elevation spectrum for each detection on the switchable rail VDD_ANG.
 
-![placed top doa_top with its four partitions](runs/doa_top_place.png)
+![routed top doa_top with its four partitions](runs/doa_top_route.png)
 
-The design is not signed off. It is at the trial-netlist stage: full-size RTL of both levels passes the bench, and both levels are placed (runs angle-c and top-b). The partition's placement picture is `runs/doa_angle_place.png`. Open items are in `signoff/pending`.
+RTL is frozen at this commit: the RTL of both levels, the partition outline (181.764 by 185.76 um), the top's L (574 by 391.28 um) and the bump map are fixed, and later changes to them are ECOs.
+The partition `doa_angle` is routed and passes every check of the sign-off command (run angle-f, `runs/angle-route.rst`; its only failure was the missing `runs/signoff.csv` row, which this commit records).
+The top is not signed off. Its state and every open item are in `runs/top-route.rst` and `signoff/pending`.
 
 ## Targets and results
 
+Figures that involve the fakeram macros rest on their typical-only views and are estimates.
+
 | target | requirement | measured | run |
 |---|---|---|---|
-| clk_core | 1.1 GHz (0.909 ns) at SS, 0.63 V, 100 C | partition placed: WNS -12.8 ps, TNS -54 ps; top placed: WNS -875 ps on scan ports, -5.4 ps on functional paths (ideal clocks) | runs/ angle-c, top-b |
-| detection time | 768 cycles at 4 lanes | 768 (`FIGURE detection_cycles`) | bench `+test=workload` |
-| partition cells | about 26,000 | 32,382 after synthesis at LANES 4 | runs/ |
-| top cells | about 17,000 | 23,175 after synthesis, including 4 macros and 4 partition blocks | runs/ |
-| SLVT share | at most 32% | partition 22.3%, top 10.2% after synthesis (estimate before repair) | `scripts/check_slvt.py` |
-| partition utilization | 53% | 53.6% at placement, so the outline must grow | runs/ angle-c |
+| clk_core, partition | 1.1 GHz (0.909 ns) at SS, 0.63 V, 100 C, every mode, SS, TT and FF | setup +3.8 ps, hold +7.2 ps worst over func, scan and mbist at SS, TT, FF | sign-off, angle-f |
+| clk_core, top | as above | TOP_SETUP | sign-off, top-c |
+| detection time | at most 768 cycles | 768 (`FIGURE detection_cycles`) | bench `+test=workload` |
+| mutants | 85% of 30 caught, 70% of 20 in control | partition 27 of 30, 19 of 20; top 27 of 30, 17 of 20 | sign-off (bench) |
+| coverage | 90% of lines and branches | partition 98.9% lines, 98.1% branches; top 99.5%, 99.2% | sign-off (bench) |
+| partition cells | about 26,000 | 32,372 after synthesis at LANES 4 | sign-off, angle-f |
+| partition utilization | at most 53% routed | 52.6% | `make check-floorplan-routed`, angle-f |
+| partition static drop | at most 0.4% | within the limit | sign-off ir, angle-f |
+| partition power | | 45.8 mW on the dense-scene frame, macros at the specified figures | sign-off power, angle-f |
+| channels | at most 12 um | 11.976, 12.000, 11.964 um | `make check-channels` |
+| SLVT share | at most 32% | partition 12.8% routed | `scripts/check_floorplan.tcl`, angle-f |
 | cube latency | beat to bank write within 5 cycles | 4 cycles (E0 to E4), held by an RTL assertion | bench |
-| IR drop, DRC, LVS, hold at FF | see the specification's limits | not run yet | |
+| scan | every chain shifts | partition 4 chains of 1188 and 1189 flops shift clean | `make scan-shift-angle`, angle-e |
 
 ## Lane count
 
@@ -44,16 +53,19 @@ LANES 2 would come nearer the planned 26,000 cells, but it doubles the detection
 | tb | the self-checking testbench `doa_tb` and the four-state reset bench |
 | model | the bit-accurate reference model and the generator of the bench cases |
 | tests/cases | generated bench cases, and inputs for the negative tests of the project's own checks |
-| constraints | SDC per level and mode |
+| constraints | SDC per level and mode, and the flow's own SDC of the top |
 | flow | the Tcl flow library and the per-block setup, floorplan, pin and grid scripts |
 | upf | power intent of `doa_top` |
+| scripts | the project's own checks and the picture and IR map scripts |
+| mk | make rules of the own checks, the macro views without power and flat timing |
 | signoff | sign-off configurations, locked limits and the pending list |
 | doc | specification, interface, floorplan and clocking, integration notes, design review |
 | runs | run table and records |
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off, together with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with numpy.
+The project needs the installed `signoff` command, which is its sign-off, together with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3 with numpy.
+Where the command does not measure a target, the project's own scripts do, each with a negative input that it must reject: the scan shift simulation (`scripts/scan_shift.py`), the power-domain check (`scripts/check_domains.py`), the channel check (`scripts/check_channels.tcl`), flat timing across both levels (`scripts/flat_timing.tcl`), the four-state reset check (`scripts/xprop_check.sh`), the SLVT share (`scripts/check_slvt.py`) and the floorplan check (`scripts/check_floorplan.tcl`).
 
 ## Use
 
@@ -61,5 +73,7 @@ The test command, which CI runs from a clean checkout, is
 
     make test
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the model's self-tests and case check, the four-state reset check and the SLVT check with their negative inputs, the partition flow through placement with its constraint and supply checks, `signoff run --early` on both levels, and the floorplan check with its negative inputs.
-`make place-angle` and `make place-top` run the flow, and `make cases` regenerates the bench cases.
+It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the model's self-tests and case check, the four-state reset check and the SLVT check with their negative inputs, the partition flow through placement with its constraint and supply checks, `signoff run --early` on both levels, and the floorplan check with its negative inputs.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each and the own checks on the final databases. It takes several hours and runs outside CI.
+The stages can also be run one by one (`make final-angle`, `make abstract-angle`, `make final-top`); each stage reruns when the content of its inputs changes. `make cases` regenerates the bench cases, and `make pictures` the layout pictures in runs/.
