@@ -86,4 +86,12 @@ Its main figures::
     mutants_percent 90.0      lines_percent 98.9     branches_percent 98.1
 
 The power and drop rest on the fakeram macros' specified figures and typical-only timing views, so they are estimates.
-The scan shift simulation (``make scan-shift-angle``) shifted all four chains of angle-e clean, 1188, 1189, 1188 and 1189 flops long; it was not repeated on angle-f, whose netlist comes from the same placement flow with another grid.
+The scan shift simulation (``make scan-shift-angle``) shifted all four chains of angle-f clean, and rejected both of its negative inputs::
+
+    chain  scope      clock      flops buffers inverters  output   expected simulated output    result
+        0  doa_angle  clk_core    1188     660         0  true         1188      1188 true      pass
+        1  doa_angle  clk_core    1189    1228         0  inverted     1189      1189 inverted  pass
+        2  doa_angle  clk_core    1188     741         0  true         1188      1188 true      pass
+        3  doa_angle  clk_core    1189     812         0  inverted     1189      1189 inverted  pass
+
+The 3,441 buffers on the chains are mostly hold buffers on the shift paths, an area cost to revisit.

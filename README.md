@@ -28,7 +28,7 @@ Figures that involve the fakeram macros rest on their typical-only views and are
 | channels | at most 12 um | 11.976, 12.000, 11.964 um | `make check-channels` |
 | SLVT share | at most 32% | partition 12.8% routed | `scripts/check_floorplan.tcl`, angle-f |
 | cube latency | beat to bank write within 5 cycles | 4 cycles (E0 to E4), held by an RTL assertion | bench |
-| scan | every chain shifts | partition 4 chains of 1188 and 1189 flops shift clean | `make scan-shift-angle`, angle-e |
+| scan | every chain shifts | partition: 4 chains of 1188 and 1189 flops shift clean | `make scan-shift-angle`, angle-f |
 
 ## Lane count
 
