@@ -186,7 +186,7 @@ cts-top: $(top_work)/cts.done
 route-top: $(top_work)/route.done
 final-top: $(top_work)/final.done
 
-include mk/checks.mk mk/power.mk
+include mk/checks.mk mk/power.mk mk/eco.mk
 
 # checks
 .PHONY: bench model-check own-checks early early-angle early-top check-floorplan cases test

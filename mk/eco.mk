@@ -39,13 +39,9 @@ $(angle_work)/eco.done: $(angle_work)/eco.hash $(angle_work)/final.done $(angle_
 	touch $@
 
 # top
-top_vars = $(top_work)/objects/asap7/doa_top/base/vars.tcl
 top_eco = $(top_work)/results/asap7/doa_top/eco
 top_eco_logs = $(top_work)/logs/asap7/doa_top/eco
 top_eco_sdc = constraints/doa_top/func.sdc constraints/doa_top/angle_off.sdc constraints/doa_top/scan.sdc
-
-$(top_vars): $(top_config)
-	$(top) vars PRESERVE_PATHS=1 >/dev/null
 
 $(top_work)/eco.hash: $(top_work)/final.hash FORCE
 	@{ cat $<; cat flow/lib/eco.tcl; } | $(update_stamp)
