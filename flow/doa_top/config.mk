@@ -95,6 +95,10 @@ export SETUP_SLACK_MARGIN = 5
 
 # routing
 export SKIP_REPORT_METRICS = 0
+# The timing repair at global route ran for over 40 minutes at the top without
+# converging (runs top-c and top-d). Timing is repaired after the clock tree and
+# by the ECO stage on the routed database instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # final
 # The fakeram views have no layout, so their GDS cells stay empty. The platform

@@ -29,8 +29,10 @@ set notch_y [expr {2.16 + $partition_height + 12.0}]
 # cube input
 # On the notch's west and south edges, within 60 um of its inner corner.
 set cube [concat [port_names {clk_core rst_core_n cube_tvalid cube_tready cube_tlast cube_tuser}] [port_names cube_tdata*]]
-place_pin_row [lrange $cube 0 67] M4 286.9 [expr {$notch_y + 0.72}] 286.9 [expr {$notch_y + 59.72}]
-place_pin_row [lrange $cube 68 end] M5 288.0 [expr {$notch_y - 0.1}] 347.0 [expr {$notch_y - 0.1}]
+# The notch carries a routing obstruction on every layer, and the router found
+# no access to pins that touched it, so these pins stand 0.2 um clear of it.
+place_pin_row [lrange $cube 0 67] M4 286.7 [expr {$notch_y + 0.72}] 286.7 [expr {$notch_y + 59.72}]
+place_pin_row [lrange $cube 68 end] M5 288.0 [expr {$notch_y - 0.3}] 347.0 [expr {$notch_y - 0.3}]
 
 # point output
 # West edge, at the horizontal channel between P1 and P0.
