@@ -15,6 +15,9 @@ top-b     doa_top    detailed place   -875.0     -9.75      -5.4         0.098  
 angle-d   doa_angle  GDS              -1.2       not read   -6.6         0         0          17,180 placed  see angle-route.rst
 angle-e   doa_angle  GDS              -0.8       -0.001     met          0         0          17,354 placed  not read
 angle-f   doa_angle  GDS, sign-off    +3.8       0          +7.2         0         0          17,355 placed  43,580 placed
+top-c     doa_top    global route     -73.5      -0.63      not read     0         not run    not read       stopped in repair
+top-d     doa_top    global route     +25.9      0          +10.6 flow   0         not run    not read       stopped in repair
+top-e     doa_top    detailed route   not read   not read   not read     0         5,254      not read       DRT-0206 at the notch pins
 ========= ========== ================ ========== ========== ============ ========= ========== ============== ===================
 
 Records: ``angle-place.rst`` and ``angle-route.rst`` for the partition, ``top-synthesis.rst``, ``top-place.rst`` and ``top-route.rst`` for the top.
