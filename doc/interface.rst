@@ -41,6 +41,7 @@ test_mode          in    1       test mode, static during test
 
 Scan chains 0 to 15 are the partitions' chains (chain 4p+c is chain c of ``u_angle``\ p).
 Chains 16 to 18 are the top's clk_core chains and chain 19 the top's clk_reg chain.
+Outside test mode ``scan_in`` must be held low, and ``scan_out[15:0]`` is low.
 
 Cube input
 ----------
