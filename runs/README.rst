@@ -18,6 +18,7 @@ angle-f   doa_angle  GDS, sign-off    +3.8       0          +7.2         0      
 top-c     doa_top    global route     -73.5      -0.63      not read     0         not run    not read       stopped in repair
 top-d     doa_top    global route     +25.9      0          +10.6 flow   0         not run    not read       stopped in repair
 top-e     doa_top    detailed route   not read   not read   not read     0         5,254      not read       DRT-0206 at the notch pins
+top-f     doa_top    GDS, sign-off    -110.4     -0.112     -234.6       0         0          222,470 core   26,488 placed
 ========= ========== ================ ========== ========== ============ ========= ========== ============== ===================
 
 Records: ``angle-place.rst`` and ``angle-route.rst`` for the partition, ``top-synthesis.rst``, ``top-place.rst`` and ``top-route.rst`` for the top.

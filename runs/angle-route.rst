@@ -53,7 +53,7 @@ Sign-off (``--only logic,layout,timing,decks``) then passed lvs, routing, struct
 
 The drop map of angle-d put the worst drop in the 12 um gaps between facing banks, which hold the bank registers and most of the hold buffers on the fakeram inputs, and it spread over the logic in the north-east.
 The cells there reach the M5 straps over their M1 and M2 rails and a via stack at every strap crossing, so the number of straps sets the drop.
-Run angle-f halves the M5 pitch to 2.7 um and changes nothing else.
+Run angle-f halves the M5 pitch to 2.7 um and changes nothing else. It was made from the partition files of commit 2847650, in a work folder of its own, and copied into the flow's folder with its stage stamps.
 
 Run angle-f
 -----------

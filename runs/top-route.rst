@@ -44,3 +44,36 @@ Detailed routing stopped after its first pass with 5,254 violations::
 
 The 62 pins were cube pins on the notch's edges, which touched the routing obstruction over the notch, so the router found no access to them.
 The notch pins now stand 0.2 um clear of it, and the repair at global route is skipped in the flow's settings.
+
+Run top-f
+---------
+
+Run top-f is ``make final-top`` at commit b102d60 (8 threads to routing), with its final stage at commit 2fff4c9 (12 threads), with the notch pins clear of the obstruction and no repair at global route.
+After the tree the register tree was delayed by one buffer (partition registers 528.6 ps, top registers 509.1 ps before, 534.1 ps after), and the flow read +5.0 ps setup and +11.2 ps hold on placement parasitics.
+Detailed routing ended with no violations after 9,327 in its first pass. The final report stopped once on the notch's reserved obstructions (ODB-1111), which the final stage now releases.
+
+The sign-off command was run on the logic, layout and timing groups (``--only logic,layout,timing``, 10 threads, about 4 minutes). The function group (bench, mutants, coverage and gate simulation on the final netlist) and the deck group (DRC, LVS) were not run at the top, and nor were ``levels`` and ``record``.
+It passed placement, size, structure, equiv, crossings, grid, macros, parasitics, corners, power, rtl, constrained, exceptions and routing, and failed these::
+
+    fail setup/func/SS: -0.11045 ns, u_sequencer.partition_clock_enable$_DFFE_PP_/QN to u_clock_gate3.u_icg/ENA; 2 of 9682 endpoints miss
+    fail output_setup/func/SS: -0.0002 ns, u_sequencer.request_pin_reg$_SDFF_PN0_/QN to pwr_ang_req
+    fail hold/func/FF: -0.19717 ns, link[3].u_link.cw_data[97]$_DFFE_PP_/QN to u_angle3/cw_data[97]; 226 of 9680 endpoints miss
+    fail hold/scan/SS: -0.23458 ns, scan_in[12] to u_angle3/scan_in[0]; 147 of 9700 endpoints miss
+    fail slew/func/SS: 128 pins over; worst u_clock_gate0.u_icg/SE 2.146 ns (at most 0.32)
+    fail port_skew/func/SS/clk_core: 0.18804 ns (at most 0.04545), u_sequencer.request_pin_reg$_SDFF_PN0_/CLK at 0.7016, mean 0.5136
+    fail output_delay/func: scan_out[16], scan_out[17], scan_out[18] and 1 more: [0, 0] ns against the mean clock arrival at SS (max above 0)
+    fail drop/VDD: 3.5291 % (at most 2), 24.7 mV at wire6889 (380.43, 53.19)
+    fail drop/VSS: 2.4173 % (at most 2)        fail drop/VDD_ANG: 2.19 % (at most 2)
+
+Its figures: power 203.9 mW (189.6 mW of it the specified macro power, the partitions' own runs included), clock latency 514 ps, clock skew 220 ps, 26,488 placed cells, 63.6% utilization, 297,563 um of signal wire, no router violation.
+
+The causes, each for the next pass:
+
+- The setup miss is the clock gating check of ``u_clock_gate3``. The gate stands next to ``u_angle3`` and takes the clock near the root, while the sequencer's enable register is clocked at the leaves 500 ps later and far away. The enable wants a register next to each gate, or the gates next to the sequencer.
+- The hold misses are on the paths into the partitions' input pins, whose views ask for the partitions' own hold, and were never repaired after routing, because the repair at global route is skipped and the ECO stage was not run on the top.
+- The slew misses are the ``test_mode`` tree, which the flow leaves unbuffered since its SDC holds ``test_mode`` at 0. The flow's SDC should hold it by a false path instead.
+- The rail request and acknowledge registers stand at their pins at the south end of the channel between ``u_angle2`` and ``u_angle3``, 188 ps late on a long branch of the tree. They meet their port budgets, but not the limit on port registers' skew.
+- The top's own chain outputs have a 0 ps budget in the functional modes, which sign-off refuses. Those chains end on top flops clocked in operation, so they want a real budget, or a clamp in test mode as the partition chains have.
+- The drop is worst at the south end of that channel, 200 um from the nearest of the four VDD bumps of the top area. The bump map gives the channels no VDD bump.
+
+The own checks on this layout: the channels are 11.976, 12.000 and 11.964 um (``make check-channels``); no chain crosses a rail, but 24 of the 292 partition outputs reach their clamp through a hold buffer that the repair after the tree inserted once the pin nets were released (``make check-domains``, FAIL); flat timing of both levels' final netlists with each copy's SPEF reads setup -110.4 ps and hold -179.2 ps at the slow corner (``make flat-timing``).

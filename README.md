@@ -8,7 +8,7 @@ Four placed copies of one hardened partition, `doa_angle`, hold the channel vect
 
 RTL is frozen at this commit: the RTL of both levels, the partition outline (181.764 by 185.76 um), the top's L (574 by 391.28 um) and the bump map are fixed, and later changes to them are ECOs.
 The partition `doa_angle` is routed and passes every check of the sign-off command (run angle-f, `runs/angle-route.rst`; its only failure was the missing `runs/signoff.csv` row, which this commit records).
-The top is not signed off. Its state and every open item are in `runs/top-route.rst` and `signoff/pending`.
+The top is routed to GDS with no router violation (run top-f) but is not signed off: its timing, slew, port skew, scan output budgets and static drop miss, one own check (clamps) fails, and its function and deck checks were not run. Every miss, with its figure and cause, is in `runs/top-route.rst` and `signoff/pending`.
 
 ## Targets and results
 
@@ -17,15 +17,19 @@ Figures that involve the fakeram macros rest on their typical-only views and are
 | target | requirement | measured | run |
 |---|---|---|---|
 | clk_core, partition | 1.1 GHz (0.909 ns) at SS, 0.63 V, 100 C, every mode, SS, TT and FF | setup +3.8 ps, hold +7.2 ps worst over func, scan and mbist at SS, TT, FF | sign-off, angle-f |
-| clk_core, top | as above | TOP_SETUP | sign-off, top-c |
+| clk_core, top | as above | setup -110.4 ps (a clock gate's enable), hold -197 ps in func on 226 partition inputs and -235 ps in scan, unrepaired after routing | sign-off (logic, layout, timing), top-f |
+| flat timing | both levels together | setup -110.4 ps, hold -179.2 ps at SS | `make flat-timing`, top-f |
+| top static drop | at most 2.0% | VDD 3.53%, VSS 2.42%, VDD_ANG 2.19% | sign-off ir, top-f |
+| top power | | 203.9 mW on the dense-scene frame, 189.6 mW of it macros and partitions | sign-off power, top-f |
 | detection time | at most 768 cycles | 768 (`FIGURE detection_cycles`) | bench `+test=workload` |
 | mutants | 85% of 30 caught, 70% of 20 in control | partition 27 of 30, 19 of 20; top 27 of 30, 17 of 20 | sign-off (bench) |
 | coverage | 90% of lines and branches | partition 98.9% lines, 98.1% branches; top 99.5%, 99.2% | sign-off (bench) |
 | partition cells | about 26,000 | 32,372 after synthesis at LANES 4 | sign-off, angle-f |
 | partition utilization | at most 53% routed | 52.6% | `make check-floorplan-routed`, angle-f |
-| partition static drop | at most 0.4% | within the limit | sign-off ir, angle-f |
+| partition static drop | at most 0.4% | 0.38% | sign-off ir, angle-f |
 | partition power | | 45.8 mW on the dense-scene frame, macros at the specified figures | sign-off power, angle-f |
-| channels | at most 12 um | 11.976, 12.000, 11.964 um | `make check-channels` |
+| channels | at most 12 um | 11.976, 12.000, 11.964 um | `make check-channels`, top-f |
+| clamps | every partition output through its clamp before any top cell | 268 of 292; 24 behind a hold buffer | `make check-domains`, top-f |
 | SLVT share | at most 32% | partition 12.8% routed | `scripts/check_floorplan.tcl`, angle-f |
 | cube latency | beat to bank write within 5 cycles | 4 cycles (E0 to E4), held by an RTL assertion | bench |
 | scan | every chain shifts | partition: 4 chains of 1188 and 1189 flops shift clean | `make scan-shift-angle`, angle-f |
