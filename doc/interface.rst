@@ -42,6 +42,7 @@ test_mode          in    1       test mode, static during test
 Scan chains 0 to 15 are the partitions' chains (chain 4p+c is chain c of ``u_angle``\ p).
 Chains 16 to 18 are the top's clk_core chains and chain 19 the top's clk_reg chain.
 Outside test mode ``scan_in`` must be held low, and ``scan_out[15:0]`` is low.
+Through scan shift the tester holds ``test_mode``, ``pwr_ang_ack``, ``rst_core_n`` and ``rst_reg_n`` high, so that the partition chains pass their clamps.
 
 Cube input
 ----------

@@ -31,10 +31,11 @@ scan-shift-angle: $(SCAN_ANGLE_ODB)
 	grep -q '^chain 2: [0-9]* flops, but' $(scan_angle)/swap/check.log
 	grep -q '^scan flops: [0-9]* on chains, 800 on none' $(scan_angle)/swap/check.log
 
-# The partition chains pass their clamps only with the rail acknowledge high,
-# which a tester holds through shift. The negative input cuts chain 16.
+# The partition chains pass their clamps only with the rail acknowledge high and
+# the core out of reset, since each link's isolation register keeps its reset
+# value, and a tester holds both through shift. The negative input cuts chain 16.
 scan_top_check = python3 scripts/scan_shift.py --top doa_top --config $(top_config) --config $(angle_config) \
-    --hold pwr_ang_ack=1
+    --hold pwr_ang_ack=1 --hold rst_core_n=1 --hold rst_reg_n=1
 
 scan-shift-top: $(SCAN_TOP_ODB) $(SCAN_ANGLE_ODB)
 	mkdir -p $(scan_top)/cut

@@ -32,7 +32,7 @@ Figures that involve the fakeram macros rest on their typical-only views and are
 | clamps | every partition output through its clamp before any top cell | 268 of 292; 24 behind a hold buffer | `make check-domains`, top-f |
 | SLVT share | at most 32% | partition 12.8% routed | `scripts/check_floorplan.tcl`, angle-f |
 | cube latency | beat to bank write within 5 cycles | 4 cycles (E0 to E4), held by an RTL assertion | bench |
-| scan | every chain shifts | partition: 4 chains of 1188 and 1189 flops shift clean | `make scan-shift-angle`, angle-f |
+| scan | every chain shifts | partition: 4 chains of 1188 and 1189 flops; top: all 20 chains (16 through the partitions, 23,226 scan flops) shift clean | `make scan-shift-angle`, angle-f; `make scan-shift-top`, top-f |
 
 ## Lane count
 
