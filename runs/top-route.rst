@@ -79,5 +79,5 @@ The causes, each for the next pass:
 The own checks on this layout: the channels are 11.976, 12.000 and 11.964 um (``make check-channels``); no chain crosses a rail, but 24 of the 292 partition outputs reach their clamp through a hold buffer that the repair after the tree inserted once the pin nets were released (``make check-domains``, FAIL); flat timing of both levels' final netlists with each copy's SPEF reads setup -110.4 ps and hold -179.2 ps at the slow corner (``make flat-timing``).
 
 The scan shift simulation of the top with the partition netlist (``scripts/scan_shift.py``, about 12 minutes) first failed on all 16 partition chains, with the core reset left asserted: each link's isolation register then keeps its reset value, so the partitions' scan clamps stay shut.
-With ``rst_core_n`` and ``rst_reg_n`` held high through shift, as the interface chapter now asks of the tester, all 20 chains shift clean (23,226 scan flops; 8 top flops are off the chains by design: the synchronizers' first stages, the rail acknowledge register and the four isolation registers).
+With ``rst_core_n`` and ``rst_reg_n`` held high through shift, as the interface chapter now asks of the tester, all 20 chains shift clean (23,226 scan flops; 8 top flops stay off the chains, among them the synchronizers' first stages, the rail acknowledge register and the four isolation registers, which are excluded by design).
 The make rule's negative input, a cut in chain 16, was not rerun on top-f; it was seen to fail on the placed top.
