@@ -165,7 +165,7 @@ $(top_work)/cts.done: $(top_work)/cts.hash $(top_work)/place.done $(call rebuild
 	touch $@
 
 $(top_work)/route.hash: $(top_work)/cts.hash FORCE
-	@{ cat $<; $(call section,$(top_config),routing); } | $(update_stamp)
+	@{ cat $<; $(call section,$(top_config),routing); cat flow/doa_top/pre_global_route.tcl; } | $(update_stamp)
 
 $(top_work)/route.done: $(top_work)/route.hash $(top_work)/cts.done $(call rebuild_if_missing,$(top_results)/5_route.odb)
 	$(top) do-route

@@ -94,7 +94,12 @@ modes = ["func", "angle_off", "mbist"]
 input_ns = [0.0, 0.0]
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["func", "angle_off", "mbist"]
 input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+
+# the top's own chain outputs follow their last flops outside test mode
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "angle_off", "mbist"]
+output_ns = [0.0, 0.1]

@@ -69,10 +69,13 @@ set_output_delay {*}$register_outside -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # scan ports
 # The scan ports carry no functional data. With scan_en held low the first flop
-# of each chain takes its functional input, and the chain outputs are read only
-# in shift, where the scan mode gives them the tester's budget. Here they keep a
-# 0 ps outside delay on their own clock, so the top's wiring gets the whole
-# period and hold is still checked.
+# of each chain takes its functional input, so the chain inputs keep a 0 ps
+# outside delay on their own clock: the top's wiring gets the whole period and
+# hold is still checked. Outside test mode the clamps hold scan_out[15:0] low,
+# while scan_out[19:16], the top's own chains, follow their last flops. A
+# receiver outside reads them only in shift, at the scan mode's tester budget,
+# and here they get 100 ps outside, which the specification's port rules ask
+# to be above 0.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 19} {incr chain} {
@@ -81,11 +84,11 @@ for {set chain 0} {$chain < 19} {incr chain} {
 }
 set_input_delay {*}$core_outside -max 0 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 0 $core_scan_out
+set_output_delay {*}$core_outside -max 100 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_input_delay {*}$register_outside -max 0 [get_ports {scan_in[19]}]
 set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$register_outside -max 0 [get_ports {scan_out[19]}]
+set_output_delay {*}$register_outside -max 100 [get_ports {scan_out[19]}]
 set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[19]}]
 
 # test controls

@@ -74,11 +74,18 @@ export POST_PDN_TCL = $(BLOCK_DIR)/bumps.tcl
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Clock nets route on M4 to M7, close to the M5 that the tree's wire estimate
+# assumes (the platform's fastroute.tcl, read again before global routing).
+export MIN_CLK_ROUTING_LAYER = M4
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # placement
 export PLACE_DENSITY = 0.6
+# Repair leaves 20% of the slew and capacitance limits for the routed wires,
+# which on M2 and M3 carry more resistance than the placement estimate.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = flow/lib/supply_check.tcl
 
@@ -99,6 +106,15 @@ export SKIP_REPORT_METRICS = 0
 # converging (runs top-c and top-d). Timing is repaired after the clock tree and
 # by the ECO stage on the routed database instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The layer settings made at the floorplan do not reach the global router's
+# session. In run top-f it worked with no layer adjustment and put clock nets on
+# M2 and M3, where the 187 um branch to the clock gate of u_angle3 took 266 ps
+# with a 0.8 ns slew.
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/pre_global_route.tcl
+# Global routing takes each net's resistance into account when it picks layers,
+# so that long nets leave M2 and M3 (run top-f: 150 to 270 ps on single
+# wires of 60 to 190 um there).
+export ENABLE_RESISTANCE_AWARE = 1
 
 # final
 # The fakeram views have no layout, so their GDS cells stay empty. The platform

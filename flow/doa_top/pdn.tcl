@@ -28,9 +28,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 # M8 and M9 carry all three nets over the whole L. Every strap of a net then
 # crosses every other strap of that net, so the four partitions' VDD_ANG and the
 # VSS of both domains are joined in metal, and VDD reaches the channels over the
-# partitions. The M9 pitch puts each net under every 16 um bump pad.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.0 -nets {VSS VDD VDD_ANG}
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 2.0 -nets {VSS VDD VDD_ANG}
+# partitions. VDD has 4 bumps against 30 for VDD_ANG and 34 for VSS, so it takes
+# two straps in each group of four and carries its current sideways over the
+# partitions. The straps are 1.8 um wide (the deck allows 2.0) at the 1.0 um
+# spacing that the deck asks between wide M8 and M9 shapes, so each net still
+# runs under every 16 um bump pad. Run top-f, with one 1.6 um strap of each net
+# every 12.5 um on M9 and 21.6 um on M8, dropped 3.53% on VDD, 2.42% on VSS and
+# 2.19% on VDD_ANG (limit 2.0%).
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 11.2 -offset 5.0 -nets {VSS VDD VDD_ANG VDD}
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 11.2 -offset 2.0 -nets {VSS VDD VDD_ANG VDD}
 add_pdn_connect -grid core -layers {M7 M8}
 # The default M8-M9 arrays break the deck's cut spacing in the GDS.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

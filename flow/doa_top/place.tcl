@@ -76,14 +76,30 @@ foreach {name boxes} $strips {
 
 
 # power control
-# The rail controller's request and acknowledge are timed on clk_core with 450 ps
-# outside, which leaves no room for the wire from the top area to the south
-# edge. The acknowledge register and the request's driver with its registers are
-# moved next to their pins, and the rest of the sequencer gets the whole period.
+# The rail request and acknowledge pins stand on the south edge at the foot of
+# the P2-P3 channel. Their port buffers and the request's driving gate are moved
+# next to the pins. Their registers go to the channel's north end instead,
+# beside the horizontal channel's registers: at the pins, at the end of a
+# 190 um clock branch, they were clocked 188 ps after the other port registers
+# in run top-f (limit 45 ps). The 450 ps outside budget leaves the wire down the
+# channel over 300 ps, which the placement repair buffers.
+set channel_left [[[$block findInst u_angle2] getBBox] xMax]
+set channel_right [[[$block findInst u_angle3] getBBox] xMin]
+set ::channel_x [expr {($channel_left + $channel_right) / 2}]
+set ::channel_top [expr {round($row_top * $dbu)}]
+
 proc move_near_pin {inst port} {
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+        set x [expr {$::channel_x - [$master getWidth] / 2}]
+        set y [expr {$::channel_top - 4 * [$master getHeight]}]
+        $inst setLocation $x $y
+        puts "moved [$inst getName] to the north end of the channel of [$port getName]"
+        return
+    }
     set pin [lindex [$port getBPins] 0]
     set box [$pin getBBox]
-    set x [expr {[$box xMin] - [[$inst getMaster] getWidth] / 2}]
+    set x [expr {[$box xMin] - [$master getWidth] / 2}]
     set y [expr {max([$box yMax], 2160)}]
     $inst setLocation $x $y
     puts "moved [$inst getName] next to [$port getName]"

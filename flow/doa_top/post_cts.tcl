@@ -77,4 +77,37 @@ while {1} {
 }
 detailed_placement
 
+# partition pins
+# The nets from the partition outputs to their clamps, released for the tree,
+# are held again before any repair, so that no buffer comes between a pin and its
+# clamp (run top-f: 24 hold buffers there). The hold stays in the database for
+# routing and the ECO stage.
+set held 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "doa_angle"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+            if {[llength [$net getITerms]] != 2} {
+                error "[$inst getName]/[[$iterm getMTerm] getName] drives more than its clamp after the tree"
+            }
+            $net setDoNotTouch 1
+            incr held
+        }
+    }
+}
+puts "partition output nets held: $held"
+
+# test_mode tree
+# The flow's SDC holds test_mode low, and the placement repair leaves a net under
+# case analysis alone: in run top-f its fanout (the clock gates' test enables and
+# the chain clamps) hung on the input buffer with a 2.1 ns slew. The design is
+# repaired once here with the case analysis lifted; the SDC read next sets it
+# again for timing repair.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+
 source flow/lib/post_cts.tcl
