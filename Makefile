@@ -128,6 +128,10 @@ top_results = $(top_work)/results/asap7/doa_top/base
 top_logs = $(top_work)/logs/asap7/doa_top/base
 top = $(ORFS) DESIGN_CONFIG=$(top_config) WORK_HOME=$(top_work)
 top_vars = $(top_work)/objects/asap7/doa_top/base/vars.tcl
+# The top is signed off on the database of its ECO stage (mk/eco.mk), which
+# repairs the routed database's last timing and electrical misses.
+top_signoff = $(top_work)/results/asap7/doa_top/eco
+top_signoff_done = $(top_work)/eco.done
 
 $(top_vars): $(top_config)
 	$(top) vars PRESERVE_PATHS=1 >/dev/null
@@ -158,7 +162,7 @@ $(top_work)/place.done: $(top_work)/place.hash $(top_work)/floorplan.done $(call
 	touch $@
 
 $(top_work)/cts.hash: $(top_work)/place.hash FORCE
-	@{ cat $<; $(call section,$(top_config),clock tree); cat flow/lib/post_cts.tcl flow/doa_top/{pre,post}_cts.tcl; } | $(update_stamp)
+	@{ cat $<; $(call section,$(top_config),clock tree); cat flow/lib/post_cts.tcl flow/doa_top/{pre,post}_cts.tcl flow/doa_top/channel_feeds.tcl; } | $(update_stamp)
 
 $(top_work)/cts.done: $(top_work)/cts.hash $(top_work)/place.done $(call rebuild_if_missing,$(top_results)/4_cts.odb)
 	$(top) do-cts
@@ -253,16 +257,16 @@ test:
 # It takes hours and runs outside CI. Every part runs, and the target fails at
 # the end if any part failed.
 final_checks = scan-shift-angle scan-shift-top check-domains check-channels flat-timing ir-maps check-floorplan-routed
-final_vars = SCAN_TOP_ODB=$(top_results)/6_final.odb CHANNELS_ODB=$(top_results)/6_final.odb
+final_vars = SCAN_TOP_ODB=$(top_signoff)/6_final.odb CHANNELS_ODB=$(top_signoff)/6_final.odb
 
 .PHONY: signoff check-floorplan-routed
-signoff: $(angle_work)/abstract.done $(top_work)/final.done macro-libs
+signoff: $(angle_work)/abstract.done $(top_signoff_done) macro-libs
 	status=0; \
 	signoff run signoff/doa_angle.toml -j $(NUM_CORES) --out build/signoff/doa_angle || status=1; \
 	signoff run signoff/doa_top.toml -j $(NUM_CORES) --out build/signoff/doa_top || status=1; \
 	for check in $(final_checks); do $(MAKE) $$check $(final_vars) || status=1; done; \
 	python3 scripts/check_slvt.py $(angle_results)/6_final.v || status=1; \
-	python3 scripts/check_slvt.py $(top_results)/6_final.v || status=1; \
+	python3 scripts/check_slvt.py $(top_signoff)/6_final.v || status=1; \
 	exit $$status
 
 check-floorplan-routed: $(angle_work)/final.done $(angle_vars)

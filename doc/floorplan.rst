@@ -63,7 +63,7 @@ partition to top   600 ps    282 ps    partition: output register, port buffer; 
 Both shares add to 882 ps, the period less the 27 ps of setup uncertainty.
 The partition's SDC states them as input and output delays of 600 ps against the mean clock arrival, with minimum delays of 0.
 ``scan_en`` and ``test_mode`` are static in functional operation and have 0 ps. In scan mode every port has 2.5 ns, the tester's budget.
-In the top's functional modes the scan ports have 0 ps, because the partitions' chain outputs pass their clamps only in test mode and the chain inputs reach only scan inputs.
+In the top's functional modes the scan inputs have 0 ps, because they reach only scan inputs, and the scan outputs 100 ps: the partitions' chain outputs pass their clamps only in test mode, and the top's own chain outputs, which follow their last flops, are read only in shift. Sign-off refused a 0 ps output budget (run top-f).
 
 Clock
 -----
@@ -71,17 +71,20 @@ Clock
 Each partition is clocked through a clock gate in the top, and its own tree adds about 280 ps at the slow corner (the mean of the shortest and longest clock tree path in its timing view).
 The top's tree builder treats the gate as a single sink, so after the tree the flow compares the mean clock arrival of the top's registers with that of the partitions' registers and delays the top's register tree at its root when the partitions are later by more than half a buffer.
 The top's four memories are taken off the clock before the tree is built and are then clocked from the nearest leaf of the register tree, so that they do not join the tree of the clock gates.
-The rail request and acknowledge registers are placed next to their pins on the south edge, because their 450 ps outside budget leaves no time for the wire from the top area.
+The rail request and acknowledge registers stand at the north end of the P2-P3 channel, among the channel's other port registers, while their port buffers and the request's kept gate stand at the pins on the south edge. At the pins, at the end of a 190 um clock branch, they were clocked 188 ps after the mean of the port registers (run top-f, limit 45 ps); the 450 ps outside budget leaves over 300 ps for the buffered wire down the channel.
+Clock nets are routed on M4 to M7, near the M5 that the tree's wire estimate assumes. The global router's session does not keep the layer settings made at the floorplan, so they are read again before global routing; in run top-f, without that, the branch to one partition's clock gate ran on M2 and M3 and arrived 266 ps late with a 0.8 ns slew.
 
 Power grid and bumps
 --------------------
 
 The top adds M7 straps over its own area and over each partition, where they meet the partition's M6 pins, and an M8 and M9 mesh of VDD, VDD_ANG and VSS over the whole L.
 Every strap of a net crosses every other strap of that net, so the four partitions' VDD_ANG and the VSS of both domains are joined in metal.
+The M8 and M9 straps are 1.8 um wide at 1.0 um spacing (the deck allows 2.0 um and asks 1.0 um between wide shapes), in groups of four, VSS, VDD, VDD_ANG, VDD, every 11.2 um. VDD takes two straps in each group because its current comes from four bumps and crosses the partitions to reach the channels.
+Run top-f, with one 1.6 um strap of each net every 12.5 um on M9 and every 21.6 um on M8, dropped 3.53% on VDD, 2.42% on VSS and 2.19% on VDD_ANG against the 2.0% limit.
 
 The bumps stand on a 50 um array that starts 25 um from the south-west corner, one 16 um pad a site, over the whole L except the notch.
 VSS takes the sites whose column and row add to an even number. Of the others, a site over a partition feeds VDD_ANG and any other site VDD.
-Each bump is a set of feed points on the M9 straps of its net under the pad. The M9 pitch of 12.5 um puts straps of all three nets under every pad.
+Each bump is a set of feed points on the M9 straps of its net under the pad. The 11.2 um group puts at least one strap of each net under every pad.
 
 ======== ===== =========================================================
 net      bumps sites

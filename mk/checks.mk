@@ -65,7 +65,7 @@ check-domains: $(DOMAINS_ODB) $(DOMAINS_PARTITION)
 
 # channels between the partitions of the top
 # The negative input moves u_angle2 1 um east, which opens its west channel to 13 um.
-CHANNELS_ODB ?= $(top_results)/6_final.odb
+CHANNELS_ODB ?= $(top_signoff)/6_final.odb
 channels = $(CHECKS_WORK)/channels
 
 .PHONY: check-channels

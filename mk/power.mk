@@ -27,8 +27,8 @@ kit_cell_libs = $(foreach vt,L R SL,$(addprefix $(kit_nldm)/asap7sc7p5t_,AO_$(vt
     SIMPLE_$(vt)VT_$1_nldm_211120.lib.gz SEQ_$(vt)VT_$1_nldm_220123.lib))
 
 flat_work = build/flat_timing
-flat_top_netlist = $(top_results)/6_final.v
-flat_top_spef = $(top_results)/6_final.spef
+flat_top_netlist = $(top_signoff)/6_final.v
+flat_top_spef = $(top_signoff)/6_final.spef
 flat_block_netlist = $(angle_results)/6_final.v
 flat_block_spef = $(angle_results)/6_final.spef
 flat_sdc = constraints/doa_top/func.sdc
@@ -74,4 +74,4 @@ ir-maps:
 .PHONY: pictures
 pictures:
 	klayout -zz -r scripts/layout_png.py -rd gds=$(angle_results)/6_final.gds -rd png=runs/doa_angle_route.png -rd size=480
-	klayout -zz -r scripts/layout_png.py -rd gds=$(top_results)/6_final.gds -rd png=runs/doa_top_route.png -rd size=640
+	klayout -zz -r scripts/layout_png.py -rd gds=$(top_signoff)/6_final.gds -rd png=runs/doa_top_route.png -rd size=640

@@ -3,11 +3,13 @@ design = "design.json"
 patience = 4
 
 [vars]
-results = "build/flow/doa_top/results/asap7/doa_top/base"
+base = "build/flow/doa_top/results/asap7/doa_top/base"
+# the ECO stage's results (make eco-top)
+results = "build/flow/doa_top/results/asap7/doa_top/eco"
 angle = "build/flow/doa_angle/results/asap7/doa_angle/base"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 

@@ -122,3 +122,7 @@ export ENABLE_RESISTANCE_AWARE = 1
 export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_GDS = $(ANGLE_RESULTS)/6_final.gds
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
+# eco
+# The ECO stage's repair may draw new nets across a partition: they get feeds
+# along the channels, as after the clock tree.
+export ECO_POST_REPAIR_TCL = $(BLOCK_DIR)/eco_feeds.tcl

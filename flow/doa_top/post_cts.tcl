@@ -25,6 +25,13 @@ foreach {name net_name} $::memory_clocks {
     puts [format "%s clocked from %s, %.1f um away" $name [$nearest getName] [expr {$best / double($dbu)}]]
 }
 
+# feeds along the channels (channel_feeds.tcl)
+source flow/doa_top/channel_feeds.tcl
+feeds::init
+feeds::gates
+feeds::nets tree
+detailed_placement
+
 # partition clock balance
 # The partitions are clocked through their clock gates, which the tree builder
 # takes as single sinks, so it cannot allow for the partitions' own trees. Their
@@ -60,20 +67,60 @@ proc top_arrival {} {
     return [mean_clock_arrival clk_core slow]
 }
 
+# The tree builder's delay buffers at the register tree's root balanced it
+# against its own tree to the gates, which the gate feeds replace. The
+# difference is mended once in the direction that it points: by a delay buffer
+# more at the root, or by one of the tree builder's less.
+proc drop_delay_buffer {} {
+    set block [ord::get_db_block]
+    set last NULL
+    foreach inst [$block getInsts] {
+        if {[regexp {^delaybuf_([0-9]+)_clk_core$} [$inst getName] -> index]
+            && ($last eq "NULL" || $index > $last_index)} {
+            set last $inst
+            set last_index $index
+        }
+    }
+    if {$last eq "NULL"} {
+        return 0
+    }
+    set in [[$last findITerm A] getNet]
+    set out [[$last findITerm Y] getNet]
+    foreach iterm [$out getITerms] {
+        if {[$iterm getInst] ne $last} {
+            $iterm disconnect
+            $iterm connect $in
+        }
+    }
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $out
+    return 1
+}
+
 set stage 0
 set step 25.0
+set direction ""
 while {1} {
     set partitions [partition_arrival $internal]
     set top [top_arrival]
     puts [format "clock balance %d: partition registers %.1f ps, top registers %.1f ps" $stage $partitions $top]
-    if {$partitions - $top < $step / 2 || $stage >= 12} {
+    if {$direction eq ""} {
+        set direction [expr {$partitions > $top ? "later" : "earlier"}]
+    }
+    if {$stage >= 16 || abs($partitions - $top) < $step / 2
+        || ($direction eq "later" && $partitions < $top)
+        || ($direction eq "earlier" && $partitions > $top)} {
         break
     }
     incr stage
-    insert_buffer -net clk_core_regs -buffer_cell BUFx4_ASAP7_75t_L \
-        -buffer_name clkdelay_$stage -net_name clkdelay_net_$stage
+    if {$direction eq "later"} {
+        insert_buffer -net clk_core_regs -buffer_cell BUFx4_ASAP7_75t_L \
+            -buffer_name clkdelay_$stage -net_name clkdelay_net_$stage
+    } elseif {![drop_delay_buffer]} {
+        break
+    }
     estimate_parasitics -placement
-    set step [expr {[top_arrival] - $top}]
+    set step [expr {abs([top_arrival] - $top)}]
 }
 detailed_placement
 
@@ -109,5 +156,11 @@ puts "partition output nets held: $held"
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+feeds::nets design_repair
 
 source flow/lib/post_cts.tcl
+
+# The timing repair may have drawn new nets across a partition.
+feeds::nets timing_repair
+detailed_placement
+check_placement -verbose

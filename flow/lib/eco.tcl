@@ -137,6 +137,11 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 repair_timing -setup -setup_margin 5 -verbose
 
+# a level's own step after the repair
+if {[info exists ::env(ECO_POST_REPAIR_TCL)] && $::env(ECO_POST_REPAIR_TCL) ne ""} {
+    source $::env(ECO_POST_REPAIR_TCL)
+}
+
 # legalize new and resized cells
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
