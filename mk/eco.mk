@@ -44,7 +44,7 @@ top_eco_logs = $(top_work)/logs/asap7/doa_top/eco
 top_eco_sdc = constraints/doa_top/func.sdc constraints/doa_top/angle_off.sdc constraints/doa_top/scan.sdc
 
 $(top_work)/eco.hash: $(top_work)/final.hash FORCE
-	@{ cat $<; $(call section,$(top_config),eco); cat flow/lib/eco.tcl flow/doa_top/{eco_feeds,channel_feeds}.tcl; } | $(update_stamp)
+	@{ cat $<; $(call section,$(top_config),eco); cat flow/lib/eco.tcl flow/doa_top/{eco_pre_repair,eco_post_repair,channel_feeds}.tcl; } | $(update_stamp)
 
 $(top_work)/eco.done: $(top_work)/eco.hash $(top_work)/final.done $(top_vars) $(call rebuild_if_missing,$(top_eco)/6_final.gds)
 	$(call eco_negative,$(top_vars),$(top_results),$(top_eco)/negative)

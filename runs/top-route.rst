@@ -81,3 +81,23 @@ The own checks on this layout: the channels are 11.976, 12.000 and 11.964 um (``
 The scan shift simulation of the top with the partition netlist (``scripts/scan_shift.py``, about 12 minutes) first failed on all 16 partition chains, with the core reset left asserted: each link's isolation register then keeps its reset value, so the partitions' scan clamps stay shut.
 With ``rst_core_n`` and ``rst_reg_n`` held high through shift, as the interface chapter now asks of the tester, all 20 chains shift clean (23,226 scan flops; 8 top flops stay off the chains, among them the synchronizers' first stages, the rail acknowledge register and the four isolation registers, which are excluded by design).
 The make rule's negative input, a cut in chain 16, was not rerun on top-f; it was seen to fail on the placed top.
+
+Run top-g
+---------
+
+Run top-g is ``make final-top`` at commit dc3fa1c (8 threads), with the changes that top-f asked for: the platform's layer settings read again before global routing (clock nets on M4 to M7), resistance-aware global routing, the ``test_mode`` tree repaired after the tree with its case analysis lifted, the pin-to-clamp nets held again after the tree, the rail registers at the north end of the P2-P3 channel, 20% slew and capacitance margins in placement, a 100 ps outside budget on the scan outputs in the functional modes, and the four-strap M8 and M9 mesh.
+It was read with the flow's final report only; the sign-off command was not run on it.
+
+After the tree the flow read setup +9.0 ps and hold +12.0 ps (placement parasitics), with 1,951 hold buffers; the register tree needed no delay (partition registers 531.4 ps, top registers 552.0 ps).
+Global routing had no overflow, and its guides kept the clock nets on M4 to M7 apart from pin access. Detailed routing took 29 minutes and ended with no violations.
+
+The final report (flow SDC, extracted parasitics) read setup -103.7 ps at the enable of ``u_clock_gate3``, hold -100.0 ps at the inputs of ``u_angle2`` (250 hold misses at the fast corner) and 83 slew misses up to 1.42 ns::
+
+    clkbuf_1_0_0_clk_core -> wire6932 -> max_length6931 (beside u_clock_gate3)
+        -> 78 fF, 4.8 kOhm, 153 ps -> u_clock_gate2.u_icg/CLK (slew 460 ps at FF) -> u_angle2/clk_core
+    hold at u_angle2/cw_data[54]: -99.99 ps (FF)
+
+The tree builder joins the four clock gates by straight lines, and legalization put the branch buffer of ``u_clock_gate2`` beside ``u_clock_gate3``, 188 um east across ``u_angle2``.
+No layer below M7 crosses a partition, and M7 is vertical, so that wire was routed up the P2-P3 channel, along the horizontal channel and down the P1-P2 channel, 380 um where the estimate saw 188.
+The gates' enable, and 62 signal nets between the P1-P2 and P2-P3 channels or from the top area to both, took the same detours (the scan outputs of the partition chains, ``scan_en`` to the register port's pin registers, the broadcast configuration nets).
+These nets now get chains of buffers along the channels after the tree (``flow/doa_top/channel_feeds.tcl``), and the clock gates are fed from the clock port by chains of their own.

@@ -123,6 +123,8 @@ export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_GDS = $(ANGLE_RESULTS)/6_final.gds
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
 # eco
-# The ECO stage's repair may draw new nets across a partition: they get feeds
-# along the channels, as after the clock tree.
-export ECO_POST_REPAIR_TCL = $(BLOCK_DIR)/eco_feeds.tcl
+# Before the ECO stage's repair, the repeaters of the feeds along the channels
+# are made stronger. After it, nets that the repair drew across a partition get
+# feeds, as after the clock tree.
+export ECO_PRE_REPAIR_TCL = $(BLOCK_DIR)/eco_pre_repair.tcl
+export ECO_POST_REPAIR_TCL = $(BLOCK_DIR)/eco_post_repair.tcl

@@ -130,6 +130,11 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# a level's own step before the repair
+if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""} {
+    source $::env(ECO_PRE_REPAIR_TCL)
+}
+
 # repair
 # Hold keeps 8 ps, because sign-off reads hold inside the partition 4 to 6 ps
 # worse once it is timed flat with the top.
