@@ -101,3 +101,18 @@ The tree builder joins the four clock gates by straight lines, and legalization 
 No layer below M7 crosses a partition, and M7 is vertical, so that wire was routed up the P2-P3 channel, along the horizontal channel and down the P1-P2 channel, 380 um where the estimate saw 188.
 The gates' enable, and 62 signal nets between the P1-P2 and P2-P3 channels or from the top area to both, took the same detours (the scan outputs of the partition chains, ``scan_en`` to the register port's pin registers, the broadcast configuration nets).
 These nets now get chains of buffers along the channels after the tree (``flow/doa_top/channel_feeds.tcl``), and the clock gates are fed from the clock port by chains of their own.
+
+Run top-h
+---------
+
+Run top-h is ``make final-top`` from the clock tree at commit 5965913 (8 threads), on top-g's placement, with the feeds along the channels.
+After the tree the gates' clocks came from three chains of four BUFx12 (201, 203 and 205 um), their enables from three chains of two to five BUFx4, and 62 signal nets took chains of their own (3 more after the timing repair); 12 of the tree builder's buffers were left without loads and removed.
+The register tree then stood 31 ps later than the partitions (534.4 against 525.2 ps after one of the tree builder's delay buffers was removed), and the flow read setup +5.0 ps and hold +12.0 ps with 1,792 hold buffers.
+Global routing had no overflow (352,762 um); detailed routing took 27 minutes and ended with no violations (8,852 after its first pass).
+
+The final report (flow SDC): setup -45.3 ps on 14 configuration inputs of ``u_angle3``, hold -3.2 ps on 3 endpoints, 32 slew misses up to 427 ps (the enable of ``u_clock_gate3``), 141,478 um2 of cells at 64% utilization.
+The ECO stage's first check with the func constraints also read -331.7 ps on ``scan_out[16]``, which the flow's SDC does not time for setup::
+
+    link[0].u_link.cw_data[83]/QN -> 8 x BUFx4f (wire6900-6907, 270 ps) -> 9 x BUFx4 (feed_tree_5, 720 ps) -> scan_out[16]   -331.7 ps
+
+Each 60 um feed stage of BUFx4 took 65 to 78 ps at the slow corner. The ECO stage makes every feed repeater a BUFx12f before its repair.

@@ -20,3 +20,10 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: $swapped feed repeaters made BUFx12f"
+
+# The swaps leave the parasitics out of step (EST-0104), so they are estimated
+# and read from the routed extraction again, as at the start of the stage.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $out/eco_before.spef
+}
