@@ -128,3 +128,7 @@ export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
 # feeds, as after the clock tree.
 export ECO_PRE_REPAIR_TCL = $(BLOCK_DIR)/eco_pre_repair.tcl
 export ECO_POST_REPAIR_TCL = $(BLOCK_DIR)/eco_post_repair.tcl
+# The incremental detailed route stopped with DRT-1231 on an untouched flop's
+# pin in run top-h, so the ECO stage routes every net afresh from the global
+# routes.
+export ECO_REROUTE_ALL = 1

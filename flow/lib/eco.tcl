@@ -74,6 +74,16 @@ proc check_timing {odb sdc state label} {
     set ::env(ECO_CHECK_SDC) $sdc
     set ::env(ECO_CHECK_SPEF) $out/eco_$state.spef
     set ::env(ECO_CHECK_RESULT) $out/eco_$label.figures
+    # The check of the source is kept while it is newer than the source's
+    # database, since it reads the same layout and constraints.
+    if {$state eq "before" && [file exists $::env(ECO_CHECK_RESULT)] && [file exists $::env(ECO_CHECK_SPEF)]
+        && [file mtime $::env(ECO_CHECK_RESULT)] > [file mtime $odb] && [file mtime $::env(ECO_CHECK_RESULT)] > [file mtime $sdc]} {
+        set result [open $::env(ECO_CHECK_RESULT)]
+        set figures [read $result]
+        close $result
+        puts "eco: $label (kept): $figures"
+        return $figures
+    }
     file delete $::env(ECO_CHECK_RESULT)
     set log $out/eco_$label.log
     exec openroad -no_init -threads [ord::thread_count] -exit $script >& $log
@@ -90,7 +100,10 @@ proc sdc_label {sdc} {
 }
 
 # timing before
-file delete $out/eco_before.spef $out/eco_after.spef
+if {[file exists $out/eco_before.spef] && [file mtime $out/eco_before.spef] < [file mtime $source/6_1_fill.odb]} {
+    file delete $out/eco_before.spef
+}
+file delete $out/eco_after.spef
 set before [dict create flow [check_timing $source/6_1_fill.odb $source/6_1_fill.sdc before flow]]
 foreach sdc $sdc_files {
     dict set before [sdc_label $sdc] [check_timing $source/6_1_fill.odb $sdc before [sdc_label $sdc]]
@@ -186,6 +199,17 @@ foreach inst [$block getInsts] {
             if {$was ne ""} {
                 dict set touched $was 1
             }
+        }
+    }
+}
+# ECO_REROUTE_ALL: the wires of every net are removed, and detailed routing
+# starts afresh from the global routes. The incremental detailed route of the
+# top stopped with DRT-1231 (a flop's pin without an access point, on a net that
+# the repair had not touched).
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set touched [$net getName] 1
         }
     }
 }
