@@ -116,3 +116,8 @@ The ECO stage's first check with the func constraints also read -331.7 ps on ``s
     link[0].u_link.cw_data[83]/QN -> 8 x BUFx4f (wire6900-6907, 270 ps) -> 9 x BUFx4 (feed_tree_5, 720 ps) -> scan_out[16]   -331.7 ps
 
 Each 60 um feed stage of BUFx4 took 65 to 78 ps at the slow corner. The ECO stage makes every feed repeater a BUFx12f before its repair.
+
+The ECO stage on top-h (``make eco-top``, 12 to 14 threads) made the 378 feed repeaters BUFx12f, after which the flow's SDC read setup +14.9 ps before any repair; its design repair then found 133 slew misses against the 20% margin.
+Its first incremental detailed route stopped with DRT-1231 (``_40811_/D`` without an access point, a flop that the repair had not touched), after about ten minutes.
+Removing every wire before the incremental global route made that step route each net again one by one; it had not ended after 20 minutes and was stopped.
+The stage now removes every wire once the global routes are complete and routes the whole top afresh from them (``ECO_REROUTE_ALL``).

@@ -796,8 +796,17 @@ module doa_tb;
     reg_free_time = $realtime;
   endtask
 
+  // The partitions' reset comes from the sequencer, a few clk_core cycles after
+  // rst_core_n falls, through the core reset's synchronizer. Until it arrives,
+  // a gate-level top from a random initial state clocks the partitions with
+  // whatever its registers hold, and their RTL assertions would judge that
+  // state (the gate simulation of run top-h stopped at 0 ns on the slot
+  // assertion of u_angle1). Assertions are enabled once the reset has been
+  // held for 16 clk_core cycles, and stay enabled through every later reset.
   task automatic power_on_reset();
-    repeat (24) @(negedge clk_core);
+    repeat (16) @(negedge clk_core);
+    $asserton;
+    repeat (8) @(negedge clk_core);
     @(negedge clk_reg);
     rst_reg_n = 1'b1;
     reg_free_time = $realtime;
@@ -1387,6 +1396,8 @@ module doa_tb;
 
   initial begin
     realtime limit;
+
+    $assertoff;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));

@@ -202,17 +202,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# ECO_REROUTE_ALL: the wires of every net are removed, and detailed routing
-# starts afresh from the global routes. The incremental detailed route of the
-# top stopped with DRT-1231 (a flop's pin without an access point, on a net that
-# the repair had not touched).
-if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} {
-            dict set touched [$net getName] 1
-        }
-    }
-}
 set rerouted 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -225,6 +214,23 @@ puts "eco: $changed_cells cells new, resized or moved; wires of $rerouted nets r
 
 # incremental route
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+
+# ECO_REROUTE_ALL: once the global routes are complete, the wires of every net
+# are removed, and detailed routing starts afresh from those routes. The
+# incremental detailed route of the top stopped with DRT-1231 (a flop's pin
+# without an access point, on a net that the repair had not touched). Removed
+# before the incremental global route instead, every net was global-routed
+# again one by one, which had not ended after 20 minutes.
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "eco: wires of all $cleared remaining nets removed"
+}
 set route_args [list -output_drc $out/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
 set rounds 0
