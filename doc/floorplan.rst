@@ -69,9 +69,10 @@ Clock
 -----
 
 Each partition is clocked through a clock gate in the top, and its own tree adds about 280 ps at the slow corner (the mean of the shortest and longest clock tree path in its timing view).
-The top's tree builder treats the gate as a single sink, so after the tree the flow compares the mean clock arrival of the top's registers with that of the partitions' registers and delays the top's register tree at its root when the partitions are later by more than half a buffer.
+The top's tree builder treats the gate as a single sink, so after the tree the flow compares the mean clock arrival of the top's registers with that of the partitions' registers and moves the top's register tree at its root by whole buffers, a delay buffer more when the partitions are later, one of the tree builder's delay buffers less when they are earlier, until the two are within half a buffer.
 The top's four memories are taken off the clock before the tree is built and are then clocked from the nearest leaf of the register tree, so that they do not join the tree of the clock gates.
 The rail request and acknowledge registers stand at the north end of the P2-P3 channel, among the channel's other port registers, while their port buffers and the request's kept gate stand at the pins on the south edge. At the pins, at the end of a 190 um clock branch, they were clocked 188 ps after the mean of the port registers (run top-f, limit 45 ps); the 450 ps outside budget leaves over 300 ps for the buffered wire down the channel.
+No layer below M7 crosses a partition, and M7 is vertical, so every west-east connection between the P1-P2 and P2-P3 channels runs through the horizontal channel, about 570 um where a straight line measures 190. The tree builder and the repairs draw straight lines, so after the tree the flow gives each such connection a chain of buffers along the channels, one every 60 um (``flow/doa_top/channel_feeds.tcl``): the four clock gates take their clock from the clock port by three chains of four BUFx12 (201 to 205 um; the gates of P1 and P2 face each other and share one), their enable by chains of their own, and every signal net with pins on both sides of a partition of the south row gets a chain to its far pins (65 nets in run top-h). The ECO stage makes those repeaters BUFx12f.
 Clock nets are routed on M4 to M7, near the M5 that the tree's wire estimate assumes. The global router's session does not keep the layer settings made at the floorplan, so they are read again before global routing; in run top-f, without that, the branch to one partition's clock gate ran on M2 and M3 and arrived 266 ps late with a 0.8 ns slew.
 
 Power grid and bumps

@@ -19,7 +19,11 @@ top-c     doa_top    global route     -73.5      -0.63      not read     0      
 top-d     doa_top    global route     +25.9      0          +10.6 flow   0         not run    not read       stopped in repair
 top-e     doa_top    detailed route   not read   not read   not read     0         5,254      not read       DRT-0206 at the notch pins
 top-f     doa_top    GDS, sign-off    -110.4     -0.112     -234.6       0         0          222,470 core   26,488 placed
+top-g     doa_top    GDS, flow report -103.7     -0.104     -100.0 flow  0         0          not read       not read
+top-h     doa_top    ECO, sign-off    -45.1      -0.085     +7.6         0         0          222,473 core   26,933 placed
 ========= ========== ================ ========== ========== ============ ========= ========== ============== ===================
+
+top-g's figures are the flow's final report (flow SDC); top-h's are the sign-off command's on the ECO stage's database.
 
 Records: ``angle-place.rst`` and ``angle-route.rst`` for the partition, ``top-synthesis.rst``, ``top-place.rst`` and ``top-route.rst`` for the top.
 The DRC count is the router's; the sign-off deck's result is in each record.

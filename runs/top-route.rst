@@ -121,3 +121,41 @@ The ECO stage on top-h (``make eco-top``, 12 to 14 threads) made the 378 feed re
 Its first incremental detailed route stopped with DRT-1231 (``_40811_/D`` without an access point, a flop that the repair had not touched), after about ten minutes.
 Removing every wire before the incremental global route made that step route each net again one by one; it had not ended after 20 minutes and was stopped.
 The stage now removes every wire once the global routes are complete and routes the whole top afresh from them (``ECO_REROUTE_ALL``).
+With that, the ECO stage repaired 133 slew misses (48 buffers, 49 cells resized) and the hold and setup misses, and routed the whole top afresh in about 40 minutes with no violations.
+Its own checks, before and after, on its own extraction at the slow (SS) and fast (FF) corners (``flow/lib/eco.tcl``; worst slack in ps)::
+
+    constraints  setup SS before/after   hold SS        hold FF        setup endpoints  slew pins
+    flow SDC     -45.25 / +1.74          +13.2 / +7.2   -1.77 / +5.83  14 / 0           32 / 5
+    func         -331.70 / -45.29        +15.7 / +25.7  +1.96 / +7.62  15 / 19          32 / 5
+    angle_off    -331.70 / -45.29        +15.7 / +25.7  +1.96 / +7.62  1 / 19           32 / 5
+    scan         +593.75 / +609.74       +15.7 / +14.3  +1.96 / +7.62  0 / 0            32 / 5
+
+After the stage, the func constraints' worst paths are ``scan_out[16]`` (-45.3 ps, the top chain's output through its feed) and three register paths of -3.6 to -7.8 ps that the flow's SDC, which leaves ``scan_en`` free, times differently.
+
+Sign-off of top-h
+~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/doa_top.toml -j 11 --record`` on the ECO stage's database (commit 6bc2de2 for the bench, the flow files of commit 72ffa2a), every check, about 30 minutes; it wrote the top's rows of ``runs/signoff.csv``.
+It passed lock, design, bench, coverage (99.5% lines, 99.2% branches), mutants (28 of 30, 17 of 20 in control), rtl, equiv, structure, crossings, placement, size, macros, grid, routing, parasitics, corners, constrained, exceptions, power, ir, clocks, sdc, drc (464 windows, 29 minutes), lvs, levels and goals.
+Its verdict was FAIL only because the pending list it read was top-f's: ``gatesim`` was not on it, and the rows of ``ir``, ``clocks`` and ``sdc`` had nothing left to excuse. The pending list now holds the three misses below, and the run was repeated against it.
+
+================================= ========================= =====================================================
+figure                            top-f                     top-h, ECO stage
+================================= ========================= =====================================================
+setup, worst over modes (SS)      -110.4 ps                 -45.1 ps (``scan_out[16]``); -8.0 ps on 18 register endpoints
+hold, worst over modes            -234.6 ps                 +7.6 ps (FF)
+slew pins over 0.32 ns (SS)       128, worst 2.15 ns        5, worst 0.352 ns
+port skew of port registers       188 ps (limit 45)         passes
+static drop VDD / VDD_ANG / VSS   3.53% / 2.19% / 2.42%     1.04% / 1.14% / 1.26% (limit 2.0%)
+power, dense-scene frame          203.9 mW                  203.5 mW (189.6 mW of it macros and partitions)
+placed cells, utilization         26,488, 63.6%             26,933, 63.6%
+signal wire                       297,563 um                303,495 um, 5,937 um of it on M7
+DRC, LVS                          not run (clean on top-f   clean
+                                  in a later trial)
+================================= ========================= =====================================================
+
+The gate simulation passes all 12 tests on the final netlist from all three initial states, and on the synthesis netlist from seed 1 and the all-ones state. From seed 3 the synthesis netlist fails every test at 85 ns on the peak assertion of ``angle_peaks`` in ``u_angle1`` (``power_valid`` while the peak builder is not building), so a register that the power-on reset leaves alone reaches the peak builder; it was not found.
+The first gate simulation, on top-h's base database, stopped at 0 ns in every test from two of three initial states on the slot assertion of ``u_angle1``, before the partition's reset had arrived from the sequencer; the bench now enables assertions once the power-on reset has reached the partitions.
+A deck-only trial on top-f's GDS (``--only drc,lvs``) had passed both decks (DRC in 39 minutes at 6 jobs).
+
+The own checks on this database: the 292 partition outputs each drive exactly one clamp and no chain crosses a rail (``make check-domains``, pass); the channels are 11.976, 12.000 and 11.964 um (``make check-channels``, pass; the moved-partition input was rejected); all 20 chains shift clean through the final netlists, 23,226 scan flops, and the cut chain 16 was rejected (``make scan-shift-top``); flat timing of both levels' final netlists with each copy's SPEF reads setup -27.8 ps and hold +25.7 ps at the slow corner, setup +170.2 ps and hold +6.9 ps at the fast corner (``make flat-timing``); the drop maps are ``doa_top_ir_VDD.png``, ``doa_top_ir_VDD_ANG.png`` and ``doa_top_ir_VSS.png`` (``make ir-maps``).

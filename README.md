@@ -7,8 +7,8 @@ Four placed copies of one hardened partition, `doa_angle`, hold the channel vect
 ![routed top doa_top with its four partitions](runs/doa_top_route.png)
 
 RTL is frozen at this commit: the RTL of both levels, the partition outline (181.764 by 185.76 um), the top's L (574 by 391.28 um) and the bump map are fixed, and later changes to them are ECOs.
-The partition `doa_angle` is routed and passes every check of the sign-off command (run angle-f, `runs/angle-route.rst`; its only failure was the missing `runs/signoff.csv` row, which this commit records).
-The top is routed to GDS with no router violation (run top-f) but is not signed off: its timing, slew, port skew, scan output budgets and static drop miss, one own check (clamps) fails, and its function and deck checks were not run. Every miss, with its figure and cause, is in `runs/top-route.rst` and `signoff/pending`.
+The partition `doa_angle` is routed and passes every check of the sign-off command (run angle-f, `runs/angle-route.rst`, figures in `runs/signoff.csv`).
+The top is routed to GDS through its ECO stage (run top-h, `runs/top-route.rst`) and its sign-off verdict is OPEN: it passes 26 checks, DRC and LVS among them, static drop, clocks, port budgets and the function checks, and misses three, each in `signoff/pending` with its figure: setup by 45.1 ps on the scan output `scan_out[16]` and by 8.0 ps on 18 register endpoints, five pins over the slew limit by at most 32 ps, and the gate simulation of the synthesis netlist from one of three random initial states. The own checks (clamps, channels, scan shift, flat timing, drop maps) were run on the same database; flat timing misses setup by 27.8 ps.
 
 ## Targets and results
 
@@ -17,22 +17,24 @@ Figures that involve the fakeram macros rest on their typical-only views and are
 | target | requirement | measured | run |
 |---|---|---|---|
 | clk_core, partition | 1.1 GHz (0.909 ns) at SS, 0.63 V, 100 C, every mode, SS, TT and FF | setup +3.8 ps, hold +7.2 ps worst over func, scan and mbist at SS, TT, FF | sign-off, angle-f |
-| clk_core, top | as above | setup -110.4 ps (a clock gate's enable), hold -197 ps in func on 226 partition inputs and -235 ps in scan, unrepaired after routing | sign-off (logic, layout, timing), top-f |
-| flat timing | both levels together | setup -110.4 ps, hold -179.2 ps at SS | `make flat-timing`, top-f |
-| top static drop | at most 2.0% | VDD 3.53%, VSS 2.42%, VDD_ANG 2.19% | sign-off ir, top-f |
-| top power | | 203.9 mW on the dense-scene frame, 189.6 mW of it macros and partitions | sign-off power, top-f |
+| clk_core, top | as above | setup -45.1 ps (`scan_out[16]`) and -8.0 ps on 18 register endpoints, hold +7.6 ps, worst over func, angle_off, scan and mbist at SS, TT, FF | sign-off, top-h |
+| flat timing | both levels together | setup -27.8 ps, hold +25.7 ps at SS; setup +170.2 ps, hold +6.9 ps at FF | `make flat-timing`, top-h |
+| top static drop | at most 2.0% | VDD 1.04%, VDD_ANG 1.14%, VSS 1.26% (maps in `runs/doa_top_ir_*.png`) | sign-off ir, top-h |
+| top power | | 203.5 mW on the dense-scene frame, 189.6 mW of it macros and partitions | sign-off power, top-h |
 | detection time | at most 768 cycles | 768 (`FIGURE detection_cycles`) | bench `+test=workload` |
-| mutants | 85% of 30 caught, 70% of 20 in control | partition 27 of 30, 19 of 20; top 27 of 30, 17 of 20 | sign-off (bench) |
+| mutants | 85% of 30 caught, 70% of 20 in control | partition 27 of 30, 19 of 20; top 28 of 30, 17 of 20 | sign-off (bench), angle-f and top-h |
 | coverage | 90% of lines and branches | partition 98.9% lines, 98.1% branches; top 99.5%, 99.2% | sign-off (bench) |
 | partition cells | about 26,000 | 32,372 after synthesis at LANES 4 | sign-off, angle-f |
 | partition utilization | at most 53% routed | 52.6% | `make check-floorplan-routed`, angle-f |
 | partition static drop | at most 0.4% | 0.38% | sign-off ir, angle-f |
 | partition power | | 45.8 mW on the dense-scene frame, macros at the specified figures | sign-off power, angle-f |
-| channels | at most 12 um | 11.976, 12.000, 11.964 um | `make check-channels`, top-f |
-| clamps | every partition output through its clamp before any top cell | 268 of 292; 24 behind a hold buffer | `make check-domains`, top-f |
+| channels | at most 12 um | 11.976, 12.000, 11.964 um | `make check-channels`, top-h |
+| clamps | every partition output through its clamp before any top cell | 292 of 292 | `make check-domains`, top-h |
 | SLVT share | at most 32% | partition 12.8% routed | `scripts/check_floorplan.tcl`, angle-f |
 | cube latency | beat to bank write within 5 cycles | 4 cycles (E0 to E4), held by an RTL assertion | bench |
-| scan | every chain shifts | partition: 4 chains of 1188 and 1189 flops; top: all 20 chains (16 through the partitions, 23,226 scan flops) shift clean | `make scan-shift-angle`, angle-f; `make scan-shift-top`, top-f |
+| top gate simulation | bench on the synthesis and final netlists from three initial states | final netlist: all 12 tests from all three; synthesis netlist: fails from seed 3 (peak assertion of a partition at 85 ns) | sign-off gatesim, top-h |
+| top DRC, LVS | clean | clean (DRC on 464 of 2320 windows, as the command samples) | sign-off, top-h |
+| scan | every chain shifts | partition: 4 chains of 1188 and 1189 flops; top: all 20 chains (16 through the partitions, 23,226 scan flops) shift clean | `make scan-shift-angle`, angle-f; `make scan-shift-top`, top-h |
 
 ## Lane count
 
@@ -80,4 +82,4 @@ The test command, which CI runs from a clean checkout, is
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the model's self-tests and case check, the four-state reset check and the SLVT check with their negative inputs, the partition flow through placement with its constraint and supply checks, `signoff run --early` on both levels, and the floorplan check with its negative inputs.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each and the own checks on the final databases. It takes several hours and runs outside CI.
-The stages can also be run one by one (`make final-angle`, `make abstract-angle`, `make final-top`); each stage reruns when the content of its inputs changes. `make cases` regenerates the bench cases, and `make pictures` the layout pictures in runs/.
+The stages can also be run one by one (`make final-angle`, `make abstract-angle`, `make final-top`, `make eco-top`); each stage reruns when the content of its inputs changes. The top is signed off on the database of its ECO stage (`make eco-top`), which repairs the routed top's last timing and slew misses and routes it afresh. `make cases` regenerates the bench cases, and `make pictures` the layout pictures in runs/.
