@@ -137,7 +137,7 @@ Sign-off of top-h
 
 ``signoff run signoff/doa_top.toml -j 11 --record`` on the ECO stage's database (commit 6bc2de2 for the bench, the flow files of commit 72ffa2a), every check, about 30 minutes; it wrote the top's rows of ``runs/signoff.csv``.
 It passed lock, design, bench, coverage (99.5% lines, 99.2% branches), mutants (28 of 30, 17 of 20 in control), rtl, equiv, structure, crossings, placement, size, macros, grid, routing, parasitics, corners, constrained, exceptions, power, ir, clocks, sdc, drc (464 windows, 29 minutes), lvs, levels and goals.
-Its verdict was FAIL only because the pending list it read was top-f's: ``gatesim`` was not on it, and the rows of ``ir``, ``clocks`` and ``sdc`` had nothing left to excuse. The pending list now holds the three misses below, and the run was repeated against it.
+Its verdict was FAIL only because the pending list it read was top-f's: ``gatesim`` was not on it, and the rows of ``ir``, ``clocks`` and ``sdc`` had nothing left to excuse. The pending list now holds the three misses below. The run repeated against it (``-j 15``, without ``--record``, about 30 minutes) gave SIGNOFF OPEN: 27 checks passed, record among them, and gatesim, slack and electrical open, with the same figures.
 
 ================================= ========================= =====================================================
 figure                            top-f                     top-h, ECO stage

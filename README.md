@@ -8,7 +8,7 @@ Four placed copies of one hardened partition, `doa_angle`, hold the channel vect
 
 RTL is frozen at this commit: the RTL of both levels, the partition outline (181.764 by 185.76 um), the top's L (574 by 391.28 um) and the bump map are fixed, and later changes to them are ECOs.
 The partition `doa_angle` is routed and passes every check of the sign-off command (run angle-f, `runs/angle-route.rst`, figures in `runs/signoff.csv`).
-The top is routed to GDS through its ECO stage (run top-h, `runs/top-route.rst`) and its sign-off verdict is OPEN: it passes 26 checks, DRC and LVS among them, static drop, clocks, port budgets and the function checks, and misses three, each in `signoff/pending` with its figure: setup by 45.1 ps on the scan output `scan_out[16]` and by 8.0 ps on 18 register endpoints, five pins over the slew limit by at most 32 ps, and the gate simulation of the synthesis netlist from one of three random initial states. The own checks (clamps, channels, scan shift, flat timing, drop maps) were run on the same database; flat timing misses setup by 27.8 ps.
+The top is routed to GDS through its ECO stage (run top-h, `runs/top-route.rst`) and its sign-off verdict is OPEN: it passes 27 checks, DRC, LVS and record among them, static drop, clocks, port budgets and the function checks, and misses three, each in `signoff/pending` with its figure: setup by 45.1 ps on the scan output `scan_out[16]` and by 8.0 ps on 18 register endpoints, five pins over the slew limit by at most 32 ps, and the gate simulation of the synthesis netlist from one of three random initial states. The own checks (clamps, channels, scan shift, flat timing, drop maps) were run on the same database; flat timing misses setup by 27.8 ps.
 
 ## Targets and results
 
