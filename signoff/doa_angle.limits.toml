@@ -26,3 +26,8 @@ top_supply_layer = "M6"
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram7_256x32 = 1.0
 macro_mw.fakeregfile_128x64 = 1.5
+
+# outline fixed at RTL freeze: 181.764 by 185.76 um, 53% utilization once routed
+[[goal]]
+figure = "die_area_um2"
+max = 33770

@@ -74,3 +74,8 @@ macro_mw.fakeram7_256x32 = 1.0
 [[goal]]
 figure = "bench_detection_cycles"
 max = 768
+
+# outline fixed at RTL freeze: the L's bounding rectangle, 574 by 391.28 um
+[[goal]]
+figure = "die_area_um2"
+max = 224600
