@@ -48,7 +48,8 @@ scan-shift-top: $(SCAN_TOP_ODB) $(SCAN_ANGLE_ODB)
 	grep -q '^chain 16: broken after flop' $(scan_top)/cut/check.log
 
 # The reduced netlists of tests/cases/checks stand in for the negative inputs,
-# one with a buffer ahead of a clamp and one with a top flop in chain 6.
+# one with a buffer ahead of a clamp, one with a top flop in chain 6 and one
+# with top chain 18 wired to its pin without the test-mode gate.
 domains_check = python3 scripts/check_domains.py --config $(top_config)
 
 check-domains: $(DOMAINS_ODB) $(DOMAINS_PARTITION)
@@ -62,6 +63,9 @@ check-domains: $(DOMAINS_ODB) $(DOMAINS_PARTITION)
 	$(domains_check) --expect-fail --work $(domains)/spliced tests/cases/checks/domains_spliced_flop.v \
 	    > $(domains)/spliced.log
 	grep -q '^FAIL chain 6: top flop .* on a partition chain' $(domains)/spliced.log
+	$(domains_check) --expect-fail --work $(domains)/ungated tests/cases/checks/domains_ungated_chain.v \
+	    > $(domains)/ungated.log
+	grep -q '^FAIL chain 18: top chain has 0 test-mode gates' $(domains)/ungated.log
 
 # channels between the partitions of the top
 # The negative input moves u_angle2 1 um east, which opens its west channel to 13 um.

@@ -84,7 +84,8 @@ def check_chains(design, partitions, partition_module, top_chains):
         kinds = [step.kind for step in chain.steps if step.kind != 'port']
         blocks = [step for step in chain.steps if step.kind == 'block']
         clamps = [step for step in chain.steps if step.kind == 'clamp']
-        others = sorted({kind for kind in kinds} - REPEATER_KINDS - {'block', 'clamp', 'flop'})
+        gates = [step for step in chain.steps if step.kind == 'gate']
+        others = sorted({kind for kind in kinds} - REPEATER_KINDS - {'block', 'clamp', 'flop', 'gate'})
         if others:
             problems.append(f'chain {index}: passes {", ".join(others)} steps')
         if index in top_chains:
@@ -93,6 +94,8 @@ def check_chains(design, partitions, partition_module, top_chains):
                     f'{step.name[0]} scan_in[{step.name[1]}]' for step in blocks))
             if clamps:
                 problems.append(f'chain {index}: top chain passes the clamp {clamps[0].name}')
+            if len(gates) != 1 or 'flop' in kinds[kinds.index('gate'):]:
+                problems.append(f'chain {index}: top chain has {len(gates)} test-mode gates, not one after its last flop')
             if not chain.flops:
                 problems.append(f'chain {index}: top chain holds no scan flop')
             repeaters = sum(kind in REPEATER_KINDS for kind in kinds)
@@ -108,6 +111,8 @@ def check_chains(design, partitions, partition_module, top_chains):
         before, after = kinds[:split], kinds[split + 1:]
         for flop in chain.flops:
             problems.append(f'chain {index}: top flop {flop[1]} on a partition chain')
+        if gates:
+            problems.append(f'chain {index}: partition chain passes the test-mode gate {gates[0].name}')
         if before.count('clamp'):
             problems.append(f'chain {index}: clamp ahead of {expected[0]}')
         if after.count('clamp') != 1:

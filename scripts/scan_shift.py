@@ -22,6 +22,8 @@ INVERTER = re.compile(r'^INV\w*_ASAP7_75t_(R|L|SL)$')
 CLOCK_GATE = re.compile(r'^ICG\w*_ASAP7_75t_(R|L|SL)$')
 AND2 = re.compile(r'^AND2x\w*_ASAP7_75t_(R|L|SL)$')
 CLAMP = '*u_*clamp.*'
+# the test-mode gate that the stitch puts ahead of a top chain's scan_out pin
+OUTPUT_GATE = 'scan_out_gate_*'
 
 # shift cycles beyond the longest chain, each of them a compared bit
 MARGIN = 256
@@ -212,6 +214,8 @@ def follow(design, context, bit, parity, clamps, blocks):
                 stack.append((context, output, parity, via + (Step('buffer', context, cell),)))
             elif INVERTER.match(type_name) and output is not None:
                 stack.append((context, output, parity ^ 1, via + (Step('inverter', context, cell),)))
+            elif AND2.match(type_name) and pin == 'A' and fnmatchcase(cell, OUTPUT_GATE) and output is not None:
+                stack.append((context, output, parity, via + (Step('gate', context, cell),)))
             elif clamps and AND2.match(type_name) and pin == 'A' and fnmatchcase(cell, CLAMP) and output is not None:
                 stack.append((context, output, parity, via + (Step('clamp', context, cell),)))
             elif design.is_hierarchical(type_name):

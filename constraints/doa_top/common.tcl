@@ -72,10 +72,10 @@ set_output_delay {*}$register_outside -min 0 [get_ports {reg_ack reg_rdata*}]
 # of each chain takes its functional input, so the chain inputs keep a 0 ps
 # outside delay on their own clock: the top's wiring gets the whole period and
 # hold is still checked. Outside test mode the clamps hold scan_out[15:0] low,
-# while scan_out[19:16], the top's own chains, follow their last flops. A
-# receiver outside reads them only in shift, at the scan mode's tester budget,
-# and here they get 100 ps outside, which the specification's port rules ask
-# to be above 0.
+# and the stitch's gates with test_mode hold scan_out[19:16], the top's own
+# chains, low. A receiver outside reads them only in shift, at the scan mode's
+# tester budget, and here they get 100 ps outside, which the specification's
+# port rules ask to be above 0.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 19} {incr chain} {

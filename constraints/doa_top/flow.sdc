@@ -10,8 +10,3 @@ source constraints/doa_top/common.tcl
 # no common multiple.
 set_false_path -setup -from [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-
-# scan outputs
-# In operation the clamps hold the partitions' chain outputs low, and sign-off's
-# scan mode times every scan output at the tester's budget.
-set_false_path -setup -to [get_ports scan_out*]

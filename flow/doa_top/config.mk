@@ -87,6 +87,11 @@ export PLACE_DENSITY = 0.6
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
+# Each top chain starts and ends at the flops nearest its scan pins, and an AND
+# with test_mode holds its scan output low in operation. In run top-h chain 16
+# ended at link 0 and reached its pin through 17 buffers, 45 ps late in func.
+export SCAN_ENDS_AT_PINS = 1
+export SCAN_OUTPUT_GATE = AND2x2_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = flow/lib/supply_check.tcl
 
 # clock tree
@@ -132,3 +137,12 @@ export ECO_POST_REPAIR_TCL = $(BLOCK_DIR)/eco_post_repair.tcl
 # pin in run top-h, so the ECO stage routes every net afresh from the global
 # routes.
 export ECO_REROUTE_ALL = 1
+# Repair reads the sign-off constraints of func for setup and hold, then those
+# of scan for the shift paths' hold, and func again for a last setup and design
+# pass. angle_off and mbist time subsets of func's paths (mbist.sdc is func.sdc,
+# angle_off.sdc adds case analysis), so they are checked after it, not repaired.
+export ECO_REPAIR_STEPS = {constraints/doa_top/func.sdc {design setup hold}} {constraints/doa_top/scan.sdc {hold}} {constraints/doa_top/func.sdc {setup design}}
+# Routed again from scratch, the channel nets of run top-h gained 20 to 43% of
+# wire capacitance over the extraction that the repair had read, and five
+# ended over the slew limit, so the repair keeps 35% of the slew limit.
+export ECO_SLEW_MARGIN = 35

@@ -110,23 +110,11 @@ foreach sdc $sdc_files {
 }
 
 read_db $source/6_1_fill.odb
-read_sdc $source/6_1_fill.sdc
 source $::env(LAYER_PARASITICS_FILE)
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-
-# parasitics
-# The placement estimate goes first, so that the nets that repair changes are
-# estimated again while every other net keeps its extracted RC from the SPEF.
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $out/eco_before.spef
-}
-report_worst_slack -max
-report_worst_slack -min
+set block [ord::get_db_block]
 
 # cells and connections before repair
-set block [ord::get_db_block]
 set cells {}
 foreach inst [$block getInsts] {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -138,6 +126,73 @@ foreach iterm [$block getITerms] {
         dict set connections [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$net getName]
     }
 }
+
+# nets on new, resized or moved cells, or with changed connections
+proc touched_nets {} {
+    global block cells connections
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        set moved [expr {![dict exists $cells $name] || [dict get $cells $name] ne $now}]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            set pin $name/[[$iterm getMTerm] getName]
+            set was [expr {[dict exists $connections $pin] ? [dict get $connections $pin] : ""}]
+            if {$moved || $was ne [$net getName]} {
+                dict set touched [$net getName] 1
+                if {$was ne ""} {
+                    dict set touched $was 1
+                }
+            }
+        }
+    }
+    return [dict keys $touched]
+}
+
+# parasitics
+# The placement estimate goes first, so that the nets that repair changes are
+# estimated again while every other net keeps its extracted RC from the SPEF.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $out/eco_before.spef
+}
+
+# Each repair step reads the constraints of one mode as sign-off does, so that
+# the port budgets come from the routed tree's arrivals. The written SDC of the
+# flow holds the arrivals of the placed tree (10 ps early at the top in run
+# top-h). A mode's SDC replaces every constraint of the one before it, because
+# each sources the same common constraints. The SPEF is read again after the
+# SDC, which would otherwise leave its port loads timed wrongly, and the nets
+# that earlier steps changed are estimated again.
+proc read_mode {sdc} {
+    global out
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $out/eco_before.spef
+    }
+    set estimated 0
+    foreach name [touched_nets] {
+        set net [get_nets -quiet [string map {[ \\[ ] \\] * \\* ? \\?} $name]]
+        if {$net ne ""} {
+            est::estimate_parasitic_net $net
+            incr estimated
+        }
+    }
+    puts "eco: constraints $sdc, $estimated changed nets estimated"
+    report_worst_slack -max
+    report_worst_slack -min
+}
+
+set steps [expr {[info exists ::env(ECO_REPAIR_STEPS)] ? $::env(ECO_REPAIR_STEPS)
+                 : [list [list $source/6_1_fill.sdc {design hold setup}]]}]
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 20}]
+read_mode [lindex $steps 0 0]
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
@@ -151,9 +206,22 @@ if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""}
 # repair
 # Hold keeps 8 ps, because sign-off reads hold inside the partition 4 to 6 ps
 # worse once it is timed flat with the top.
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -hold -hold_margin 8 -verbose
-repair_timing -setup -setup_margin 5 -verbose
+set first 1
+foreach step $steps {
+    lassign $step sdc actions
+    if {!$first} {
+        read_mode $sdc
+    }
+    set first 0
+    foreach action $actions {
+        switch $action {
+            design {repair_design -slew_margin $slew_margin -cap_margin 20 -verbose}
+            hold {repair_timing -hold -hold_margin 8 -verbose}
+            setup {repair_timing -setup -setup_margin 5 -verbose}
+            default {error "eco: unknown repair step $action"}
+        }
+    }
+}
 
 # a level's own step after the repair
 if {[info exists ::env(ECO_POST_REPAIR_TCL)] && $::env(ECO_POST_REPAIR_TCL) ne ""} {
@@ -180,30 +248,14 @@ foreach inst $locked {
 check_placement -verbose
 
 # touched nets
-set touched {}
 set changed_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    set moved [expr {![dict exists $cells $name] || [dict get $cells $name] ne $now}]
-    incr changed_cells $moved
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
-            continue
-        }
-        set pin $name/[[$iterm getMTerm] getName]
-        set was [expr {[dict exists $connections $pin] ? [dict get $connections $pin] : ""}]
-        if {$moved || $was ne [$net getName]} {
-            dict set touched [$net getName] 1
-            if {$was ne ""} {
-                dict set touched $was 1
-            }
-        }
-    }
+    incr changed_cells [expr {![dict exists $cells $name] || [dict get $cells $name] ne $now}]
 }
 set rerouted 0
-foreach name [dict keys $touched] {
+foreach name [touched_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -213,7 +265,12 @@ foreach name [dict keys $touched] {
 puts "eco: $changed_cells cells new, resized or moved; wires of $rerouted nets removed"
 
 # incremental route
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+# The new routes take each net's resistance into account, as the flow's did.
+set route_options {}
+if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE)} {
+    lappend route_options -resistance_aware
+}
+global_route -end_incremental {*}$route_options -congestion_report_file $out/eco_congestion.rpt
 
 # ECO_REROUTE_ALL: once the global routes are complete, the wires of every net
 # are removed, and detailed routing starts afresh from those routes. The

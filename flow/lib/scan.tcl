@@ -113,9 +113,44 @@ proc remove_unloaded {net} {
     }
 }
 
+proc pin_center {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "port $name is missing; scan ports are declared in the RTL"
+    }
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {entry point} {
+    lassign [[lindex $entry 2] getLocation] x y
+    return [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+}
+
+# the entry of the list nearest a point, taken out of the list
+proc take_nearest {listName point} {
+    upvar $listName entries
+    set best 0
+    set best_distance inf
+    for {set i 0} {$i < [llength $entries]} {incr i} {
+        set d [distance [lindex $entries $i] $point]
+        if {$d < $best_distance} {
+            set best $i
+            set best_distance $d
+        }
+    }
+    set entry [lindex $entries $best]
+    set entries [lreplace $entries $best $best]
+    return $entry
+}
+
 # Chains run through the scan flops of one clock in a serpentine over bands of
 # rows, and each clock's serpentine is cut into as many chains as it has ports.
-proc stitch_scan_chains {chains {band 10.0}} {
+# With ends, each chain starts at the flop nearest its scan_in pin and ends at
+# the flop nearest its scan_out pin, so that no scan port net runs across the
+# block, and an AND with test_mode (gate) holds the scan output low outside
+# test mode.
+proc stitch_scan_chains {chains {band 10.0} {ends 0} {gate ""}} {
     set block [ord::get_db_block]
     set band_dbu [expr {$band * [$block getDbUnitsPerMicron]}]
     set flops {}
@@ -132,16 +167,47 @@ proc stitch_scan_chains {chains {band 10.0}} {
         set along [expr {$row % 2 ? -$x : $x}]
         dict lappend flops $clock [list $row $along $inst]
     }
+    if {$gate ne ""} {
+        set gate_master [[ord::get_db] findMaster $gate]
+        if {$gate_master eq "NULL"} {
+            error "no cell $gate for the scan output gates"
+        }
+        set test_mode [scan_port_net test_mode]
+    }
     dict for {clock ports} $chains {
         set ordered [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $clock]]]
-        set total [llength $ordered]
         set count [llength $ports]
+        set total [llength $ordered]
+        set heads {}
+        set tails {}
+        if {$ends} {
+            foreach index $ports {
+                dict set heads $index [take_nearest ordered [pin_center "scan_in\[$index\]"]]
+                dict set tails $index [take_nearest ordered [pin_center "scan_out\[$index\]"]]
+            }
+        }
+
+        # chain lengths stay as an even cut of the clock's flops
+        set next 0
         for {set c 0} {$c < $count} {incr c} {
             set index [lindex $ports $c]
-            set first [expr {$c * $total / $count}]
-            set last [expr {($c + 1) * $total / $count - 1}]
+            set length [expr {($c + 1) * $total / $count - $c * $total / $count - 2 * $ends}]
+            set members [lrange $ordered $next [expr {$next + $length - 1}]]
+            incr next $length
+            if {$ends} {
+                set head [dict get $heads $index]
+                set tail [dict get $tails $index]
+                lassign [[lindex $head 2] getLocation] hx hy
+                lassign [[lindex $tail 2] getLocation] tx ty
+                set forward [expr {[distance [lindex $members 0] [list $hx $hy]] + [distance [lindex $members end] [list $tx $ty]]}]
+                set backward [expr {[distance [lindex $members end] [list $hx $hy]] + [distance [lindex $members 0] [list $tx $ty]]}]
+                if {$backward < $forward} {
+                    set members [lreverse $members]
+                }
+                set members [list $head {*}$members $tail]
+            }
             set net [scan_port_net "scan_in\[$index\]"]
-            foreach entry [lrange $ordered $first $last] {
+            foreach entry $members {
                 set inst [lindex $entry 2]
                 [$inst findITerm SI] connect $net
                 set net [[$inst findITerm QN] getNet]
@@ -149,9 +215,20 @@ proc stitch_scan_chains {chains {band 10.0}} {
             set bterm [$block findBTerm "scan_out\[$index\]"]
             set old [$bterm getNet]
             $bterm disconnect
-            $bterm connect $net
             remove_unloaded $old
-            puts "scan: chain $index on $clock has [expr {$last - $first + 1}] flops"
+            if {$gate ne ""} {
+                set name "scan_out_gate_$index"
+                set cell [odb::dbInst_create $block $gate_master $name]
+                [$cell findITerm A] connect $net
+                [$cell findITerm B] connect $test_mode
+                set net [odb::dbNet_create $block "scan_out_gated_$index"]
+                [$cell findITerm Y] connect $net
+                lassign [[lindex $members end 2] getLocation] x y
+                $cell setLocation $x $y
+                $cell setPlacementStatus PLACED
+            }
+            $bterm connect $net
+            puts "scan: chain $index on $clock has [llength $members] flops"
         }
     }
 }

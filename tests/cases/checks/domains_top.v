@@ -69,6 +69,10 @@ module doa_top (clk_core, clk_reg, pwr_ang_ack, scan_en, scan_in, scan_out, test
  wire \link[3].u_link.clamped[1] ;
  wire \link[3].u_link.clamped[67] ;
  wire \link[0].u_link.u_clamp.enable ;
+ wire scan_gated_16;
+ wire scan_gated_17;
+ wire scan_gated_18;
+ wire scan_gated_19;
 
  SDFHx1_ASAP7_75t_L \pwr_ang_ack_q$_DFF_P_  (.CLK(clk_core),
     .D(pwr_ang_ack),
@@ -81,7 +85,7 @@ module doa_top (clk_core, clk_reg, pwr_ang_ack, scan_en, scan_in, scan_out, test
     .SE(scan_en),
     .SI(_04090_));
  BUFx2_ASAP7_75t_L output101 (.A(_00657_),
-    .Y(scan_out[16]));
+    .Y(scan_gated_16));
  INVx1_ASAP7_75t_R _32436_ (.A(_00657_),
     .Y(_07191_));
  NAND2x1_ASAP7_75t_R _32434_ (.A(_04090_),
@@ -100,7 +104,7 @@ module doa_top (clk_core, clk_reg, pwr_ang_ack, scan_en, scan_in, scan_out, test
     .SI(scan_in[17]));
  SDFHx1_ASAP7_75t_L \link[1].u_link.pk_valid_q$_DFF_P_  (.CLK(clk_core),
     .D(\link[1].u_link.clamped[67] ),
-    .QN(scan_out[17]),
+    .QN(scan_gated_17),
     .SE(scan_en),
     .SI(_04099_));
  SDFHx1_ASAP7_75t_L \link[2].u_link.pk_valid_q$_DFF_P_  (.CLK(clk_core),
@@ -110,17 +114,29 @@ module doa_top (clk_core, clk_reg, pwr_ang_ack, scan_en, scan_in, scan_out, test
     .SI(scan_in[18]));
  SDFHx1_ASAP7_75t_L \link[3].u_link.pk_valid_q$_DFF_P_  (.CLK(clk_core),
     .D(\link[3].u_link.clamped[67] ),
-    .QN(scan_out[18]),
+    .QN(scan_gated_18),
     .SE(scan_en),
     .SI(_04101_));
  SDFHx1_ASAP7_75t_L \u_reg_port.reg_ack$_SDFFE_PN0P_  (.CLK(clk_reg),
     .D(_04133_),
-    .QN(scan_out[19]),
+    .QN(scan_gated_19),
     .SE(scan_en),
     .SI(scan_in[19]));
  NOR2x1_ASAP7_75t_R _30001_ (.A(_04099_),
     .B(_04101_),
     .Y(_04133_));
+ AND2x2_ASAP7_75t_R scan_out_gate_16 (.A(scan_gated_16),
+    .B(test_mode),
+    .Y(scan_out[16]));
+ AND2x2_ASAP7_75t_R scan_out_gate_17 (.A(scan_gated_17),
+    .B(test_mode),
+    .Y(scan_out[17]));
+ AND2x2_ASAP7_75t_R scan_out_gate_18 (.A(scan_gated_18),
+    .B(test_mode),
+    .Y(scan_out[18]));
+ AND2x2_ASAP7_75t_R scan_out_gate_19 (.A(scan_gated_19),
+    .B(test_mode),
+    .Y(scan_out[19]));
  doa_angle u_angle0 (.bist_fail({\link[0].u_link.bist_fail[1] ,
     \link[0].u_link.bist_fail[0] }),
     .clk_core(clk_core),
