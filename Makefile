@@ -91,7 +91,10 @@ $(angle_work)/final.done: $(angle_work)/final.hash $(angle_work)/route.done $(ca
 # The top reads the partition's abstract and timing views, written from the
 # routed database one corner a session, because a session with several corners
 # writes the slow clock-to-output into every view.
-$(angle_work)/abstract.done: $(angle_work)/final.done $(angle_vars) flow/lib/abstract.tcl
+$(angle_work)/abstract.hash: $(angle_work)/final.hash FORCE
+	@{ cat $<; cat flow/lib/abstract.tcl; } | $(update_stamp)
+
+$(angle_work)/abstract.done: $(angle_work)/abstract.hash $(angle_work)/final.done $(angle_vars) $(call rebuild_if_missing,$(angle_results)/doa_angle_fast.lib)
 	for corner in slow fast typical; do \
 	    FLOW_VARS=$(angle_vars) VIEW_SOURCE=6_final VIEW_CORNER=$$corner \
 	        $(OPENROAD) flow/lib/abstract.tcl > $(angle_logs)/abstract_$$corner.log; \
@@ -145,7 +148,7 @@ $(top_work)/synth.done: $(top_work)/synth.hash $(call rebuild_if_missing,$(top_r
 	$(top) do-yosys-canonicalize do-yosys
 	touch $@
 
-$(top_work)/floorplan.hash: $(top_work)/synth.hash $(angle_work)/final.hash FORCE
+$(top_work)/floorplan.hash: $(top_work)/synth.hash $(angle_work)/abstract.hash FORCE
 	@{ cat $(filter-out FORCE,$^); $(call section,$(top_config),floorplan); \
 	   cat flow/doa_top/{setup,pre_floorplan,floorplan,post_floorplan,pins,pdn,bumps}.tcl flow/lib/{macros,scan,scan_swap,supply_check}.tcl; } | $(update_stamp)
 
@@ -190,7 +193,7 @@ cts-top: $(top_work)/cts.done
 route-top: $(top_work)/route.done
 final-top: $(top_work)/final.done
 
-include mk/checks.mk mk/power.mk mk/eco.mk
+include mk/checks.mk mk/power.mk mk/eco.mk mk/views.mk mk/mbist.mk
 
 # checks
 .PHONY: bench model-check own-checks early early-angle early-top check-floorplan cases test
@@ -208,6 +211,8 @@ model-check:
 own-checks: $(top_work)/synth.done $(angle_work)/synth.done
 	scripts/xprop_check.sh
 	scripts/xprop_check.sh --expect-fail tests/cases/checks/power_sequencer.sv
+	scripts/xprop_check.sh --angle
+	scripts/xprop_check.sh --angle --expect-fail tests/cases/checks/doa_angle.sv
 	python3 scripts/check_slvt.py $(angle_results)/1_2_yosys.v
 	python3 scripts/check_slvt.py $(top_results)/1_2_yosys.v
 	python3 scripts/check_slvt.py --expect-fail tests/cases/checks/slvt_over_cap.v
@@ -256,7 +261,7 @@ test:
 # command on each level and the project's own checks on the final databases.
 # It takes hours and runs outside CI. Every part runs, and the target fails at
 # the end if any part failed.
-final_checks = scan-shift-angle scan-shift-top check-domains check-channels flat-timing ir-maps check-floorplan-routed
+final_checks = scan-shift-angle scan-shift-top check-domains check-channels flat-timing ir-maps check-floorplan-routed mbist-sim
 final_vars = SCAN_TOP_ODB=$(top_signoff)/6_final.odb CHANNELS_ODB=$(top_signoff)/6_final.odb
 
 .PHONY: signoff check-floorplan-routed

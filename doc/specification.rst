@@ -265,6 +265,9 @@ rst_n        16 clk_core     whole partition to reset state: slots free, queues 
 The sequencer's reset state keeps isolation on, ``rst_n`` asserted and ``pwr_ang_req`` low, with the partition clocks running while ``pwr_ang_ack`` is high.
 The sequencer then waits for ``pwr_ang_ack`` low and enters OFF, so a core reset clears the partitions together with the top, and a later power-up never sees a stale acknowledge.
 
+Inside the partition, ``rst_n`` passes one flop whose asynchronous set is driven by ``rst_n`` itself, so the partition reset is already asserted at the first edge of a clock that the top ungates during reset.
+Release still comes one clk_core edge after ``rst_n`` rises.
+
 Power sequencing
 ----------------
 

@@ -4,13 +4,15 @@ cd "$(dirname "$0")/.."
 
 expect=PASS
 netlist=0
+level=top
 inputs=()
 for arg in "$@"; do
   case $arg in
     --expect-fail) expect=FAIL ;;
     --netlist) netlist=1 ;;
+    --angle) level=angle ;;
     -*)
-      echo "usage: scripts/xprop_check.sh [--expect-fail] [--netlist] [FILE...]"
+      echo "usage: scripts/xprop_check.sh [--angle] [--expect-fail] [--netlist] [FILE...]"
       echo "xprop_check: FAIL"
       exit 1
       ;;
@@ -24,12 +26,29 @@ fail() {
   exit 1
 }
 
-if [ $netlist = 1 ]; then
-  work=build/checks/xprop/netlist
-elif [ $expect = FAIL ]; then
-  work=build/checks/xprop/negative
+# levels
+if [ $level = angle ]; then
+  top=doa_angle
+  list=designs/doa_angle.json
+  bench=xprop_angle_tb
+  runs=(reset)
+  prefix=angle_
+  # the partition bench also checks internal handshakes by name, which a netlist does not keep
+  [ $netlist = 0 ] || fail "--angle runs on the RTL only"
 else
-  work=build/checks/xprop/rtl
+  top=doa_top
+  list=design.json
+  bench=xprop_tb
+  runs=(ack_low ack_high)
+  prefix=
+fi
+
+if [ $netlist = 1 ]; then
+  work=build/checks/xprop/${prefix}netlist
+elif [ $expect = FAIL ]; then
+  work=build/checks/xprop/${prefix}negative
+else
+  work=build/checks/xprop/${prefix}rtl
 fi
 rm -rf "$work"
 mkdir -p "$work" || fail "cannot create $work"
@@ -57,8 +76,8 @@ if [ $netlist = 1 ]; then
   design=("${inputs[@]}")
   echo "netlist: ${design[*]}"
 else
-  mapfile -t rtl < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
-  [ ${#rtl[@]} -gt 0 ] || fail "no RTL files in design.json"
+  mapfile -t rtl < <(python3 -c "import json; print('\n'.join(json.load(open('$list'))['files']))")
+  [ ${#rtl[@]} -gt 0 ] || fail "no RTL files in $list"
   for file in "${inputs[@]}"; do
     found=0
     for i in "${!rtl[@]}"; do
@@ -68,7 +87,7 @@ else
         found=1
       fi
     done
-    [ $found = 1 ] || fail "$file replaces no file of design.json"
+    [ $found = 1 ] || fail "$file replaces no file of $list"
   done
 
   # icarus cannot read all of the RTL's SystemVerilog (enum casts, $past), so the RTL
@@ -79,8 +98,8 @@ else
   cat > "$work/elaborate.ys" <<EOF
 read_liberty -lib $(ls "$lib"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_SS_nldm_* | tr '\n' ' ')
 read_verilog -sv -lib $(ls rtl/models/*.sv | tr '\n' ' ')
-read_slang --top doa_top ${rtl[*]}
-hierarchy -check -top doa_top
+read_slang --top $top ${rtl[*]}
+hierarchy -check -top $top
 proc
 setattr -unset init
 chformal -remove
@@ -89,33 +108,33 @@ pmuxtree
 bmuxmap
 demuxmap
 bwmuxmap
-write_verilog -noattr $work/doa_top_rtl.v
+write_verilog -noattr $work/${top}_rtl.v
 EOF
   echo "yosys: elaborating ${#rtl[@]} RTL files"
   yosys -q -l "$work/yosys.log" "$work/elaborate.ys" > /dev/null 2>&1 || fail "yosys failed, see $work/yosys.log"
-  design=("$work/doa_top_rtl.v")
+  design=("$work/${top}_rtl.v")
 fi
 
 # compile
-echo "iverilog: tb/xprop_tb.sv ${design[*]} rtl/models/*.sv and the kit cell models"
-iverilog -g2012 -s xprop_tb -o "$work/xprop.vvp" tb/xprop_tb.sv "${design[@]}" rtl/models/*.sv "${cells[@]}" \
+echo "iverilog: tb/$bench.sv ${design[*]} rtl/models/*.sv and the kit cell models"
+iverilog -g2012 -s $bench -o "$work/xprop.vvp" tb/$bench.sv "${design[@]}" rtl/models/*.sv "${cells[@]}" \
   > "$work/iverilog.log" 2>&1 || fail "iverilog failed, see $work/iverilog.log"
 
 # runs
 result=PASS
-for ack in low high; do
+for run in "${runs[@]}"; do
   plusargs=()
-  [ $ack = high ] && plusargs=(+ack_high)
-  echo "vvp: pwr_ang_ack $ack"
-  timeout 900 vvp -n "$work/xprop.vvp" "${plusargs[@]}" > "$work/ack_$ack.log" 2>&1
+  [ $run = ack_high ] && plusargs=(+ack_high)
+  echo "vvp: $run"
+  timeout 900 vvp -n "$work/xprop.vvp" "${plusargs[@]}" > "$work/$run.log" 2>&1
   code=$?
-  grep '^xprop: ' "$work/ack_$ack.log"
-  if [ $code = 0 ] && grep -q '^xprop: PASS$' "$work/ack_$ack.log"; then
+  grep '^xprop: ' "$work/$run.log"
+  if [ $code = 0 ] && grep -q '^xprop: PASS$' "$work/$run.log"; then
     continue
-  elif grep -q '^xprop: FAIL$' "$work/ack_$ack.log"; then
+  elif grep -q '^xprop: FAIL$' "$work/$run.log"; then
     result=FAIL
   else
-    fail "run with pwr_ang_ack $ack ended without a result (exit $code), see $work/ack_$ack.log"
+    fail "run $run ended without a result (exit $code), see $work/$run.log"
   fi
 done
 

@@ -130,10 +130,16 @@ module doa_angle #(
     logic                             bist_beams_enable;
     logic [9:0]                       bist_failed;
 
-    // reset, registered once so that pin registers and logic leave reset together
-    always_ff @(posedge clk_core) begin
-        reset_n_reg <= rst_n;
-    end
+    // reset, registered once so that pin registers and logic leave reset together.
+    // the pin sets the kit flop without a clock, because the top ungates the partition
+    // clock inside reset and the first edge would otherwise see the power-up value.
+    DFFASRHQNx1_ASAP7_75t_R u_reset (
+        .QN(reset_n_reg),
+        .D(!rst_n),
+        .RESETN(1'b1),
+        .SETN(rst_n),
+        .CLK(clk_core)
+    );
 
     // pin registers
     always_ff @(posedge clk_core) begin
