@@ -65,6 +65,32 @@ The partition's SDC states them as input and output delays of 600 ps against the
 ``scan_en`` and ``test_mode`` are static in functional operation and have 0 ps. In scan mode every port has 2.5 ns, the tester's budget.
 In the top's functional modes the scan inputs have 0 ps, because they reach only scan inputs, and the scan outputs 100 ps: the partitions' chain outputs pass their clamps only in test mode, and the top's own chain outputs, which follow their last flops, are read only in shift. Sign-off refused a 0 ps output budget (run top-f).
 
+Boundary budget
+---------------
+
+The split follows from the period of 909 ps at SS. The 27 ps of setup uncertainty come off first, and the 882 ps left are shared so that each side carries its own clock-to-output or setup and the top also carries the channel.
+On the partition's side of an input there is the port buffer (about 25 ps), the hold buffers that its repair puts on a pin with a 0 ps minimum delay (up to five of about 30 ps), the pin register's setup (about 20 ps) and its clock offset from the mean (up to 40 ps), about 240 ps in all. An output holds the register's clock-to-output (62 to 95 ps for SDFHx1), an inverter, a placement buffer, the port buffer and the register's clock offset from the mean.
+Both are given 282 ps, which leaves 600 ps to the top. The top's side of an input holds the distribution register's clock-to-output, up to 200 um of repeated wire (four BUFx12f stages of 60 um, 27 to 61 ps each), a gate or two and the offset between the top's tree and the partition's. An output holds the clamp in the channel (22 to 80 ps), the wire and the first top flop's setup (19 to 40 ps).
+What is left of the 600 ps serves the nets that the channel feeds carry across the south row, about 570 um long.
+
+The routed top (run top-h, with the copies of run angle-f, flat timing at SS) uses the split as below. Each row is the worst setup path through the copy's signal pins. The boundary is taken at the first partition cell of an input and at the port buffer's output of an output, and both shares are counted from the copy's mean clock arrival, so that they add up to the period less the slack. The partition's share includes the 27 ps of uncertainty, so its budget is 309 ps.
+
+======== ========= ===================================================== ======== ============== ==========
+copy     direction path                                                  top (ps) partition (ps) slack (ps)
+======== ========= ===================================================== ======== ============== ==========
+u_angle0 input     ``u_dispatch.det_mask[52]`` to ``det_mask_reg[52]``   285.4    324.9          298.6
+u_angle1 input     ``u_dispatch.det_mask[52]`` to ``det_mask_reg[52]``   277.2    325.9          305.9
+u_angle2 input     ``u_dispatch.det_mask[47]`` to ``det_mask_reg[47]``   246.5    325.6          336.9
+u_angle3 input     ``u_regs.cosine_data[9]`` to ``cfg_wdata_reg[9]``     552.9    263.8          92.3
+u_angle0 output    ``bist_fail[7]`` to ``link[0].u_link.bist_fail_q[7]`` 157.0    294.0          458.0
+u_angle1 output    ``bist_fail[6]`` to ``link[1].u_link.bist_fail_q[6]`` 183.6    286.4          438.9
+u_angle2 output    ``bist_fail[6]`` to ``link[2].u_link.bist_fail_q[6]`` 164.7    286.8          457.6
+u_angle3 output    ``bist_done`` to ``link[3].u_link.bist_done_q``       344.3    241.1          323.6
+======== ========= ===================================================== ======== ============== ==========
+
+The top uses at most 553 ps of its 600 ps, on the input of ``u_angle3`` that is fed along the channel from the register block. The outputs use 157 to 344 ps of it.
+On the ``det_mask`` inputs of the three other copies the partition takes 325 ps, 16 ps over its share. The pin is driven by a BUFx2 placement buffer of the top that loads 38.5 fF, and its 256 ps slew makes the first of the pin's five hold buffers take 83 ps, where the partition's own sign-off assumes a BUFx2 on the pin alone. The top's unused share covers this with over 290 ps of slack.
+
 Clock
 -----
 

@@ -95,3 +95,51 @@ The scan shift simulation (``make scan-shift-angle``) shifted all four chains of
         3  doa_angle  clk_core    1189     812         0  inverted     1189      1189 inverted  pass
 
 The 3,441 buffers on the chains are mostly hold buffers on the shift paths, an area cost to revisit.
+
+Hold buffers on the scan chains
+-------------------------------
+
+The repair after the tree of angle-f inserted 4,114 hold buffers, 3,441 of them on the scan chains.
+The flow writes no database between the tree and that repair, so the cause was read from a scratch load of angle-f's ``4_cts.odb`` in OpenROAD with both flow corners, the flow's SDC read again after the tree and placement parasitics, as in the repair, and with the 4,114 instances named ``hold*`` removed in memory (nothing was written back).
+Before the removal that load read setup +2.3 ps and hold +14.8 ps, where the stage log reads +2.95 and +20.01 ps. The gap was not traced. After it, 4,358 chain inputs (``SI``) were driven straight by the ``QN`` of the previous chain flop, and each such hop was timed for hold at the fast corner.
+The repair's own log reads::
+
+    [INFO RSZ-0046] Found 3125 endpoints with hold violations.
+    final |       0 |    4114 |            0 |    +1.8% |  20.006 |   0.000 | u_bank3.read_data[11]$_DFF_P_/SI
+    [INFO RSZ-0032] Inserted 4114 hold buffers.
+
+A typical hop is timed as below. The flop's clock-to-QN of 28.7 ps at FF is the whole data path, and it has to cover the hold time, the 8 ps of hold uncertainty and the early/late derates on the clock branches below the common buffer, which pessimism removal gives back only above it::
+
+    u_sequencer.pair_stage_reg[0][27]/CLK  178.3   (leaf clkbuf_leaf_120)
+    .../QN -> bist_done/SI                 207.0
+    bist_done/CLK                          201.8   (leaf clkbuf_leaf_121)
+    clock uncertainty                       +8.0
+    clock reconvergence pessimism          -17.7
+    library hold time                       +4.8
+    slack                                  +10.2 ps
+
+The hop meets hold with 10.2 ps, but the repair aims at ``HOLD_SLACK_MARGIN`` (20 ps, ``repair_timing -hold_margin 20``), so it gets a buffer.
+The same count with each setting taken out in turn shows where the buffers come from (4,358 hops, 2,030 of them between flops on the same leaf buffer):
+
+=================================== ========== ============ ============ ============ ==========
+setting                             median     below 0 ps   below 10 ps  below 20 ps  worst
+=================================== ========== ============ ============ ============ ==========
+flow (both corners, as repaired)    +19.4 ps   47           263          2,443        -26.6 ps
+fast corner alone                   +19.4 ps   47           263          2,443        -26.6 ps
+without the 8 ps uncertainty        +27.4 ps   19           64           366          -18.6 ps
+without the 5% derates              +22.2 ps   16           46           1,249        -14.8 ps
+without pessimism removal           -3.0 ps    2,948        3,853        4,288        -38.1 ps
+=================================== ========== ============ ============ ============ ==========
+
+The constraints are not at fault. The flow's SDC leaves ``scan_en`` free, so both the D and the SI arcs are checked, with the same 8 ps and 5% that the scan mode's SDC applies in shift. Pessimism removal is on and gives back a median 24 ps on a same-leaf hop. The session with the fast corner alone reads exactly what the two-corner session reads, because the partition has no generated clock.
+The cause is the 20 ps repair margin. It is meant for the routing's loss on functional paths, but on a direct shift hop it is as large as the hop's whole slack, so 2,443 of 4,358 hops fall below it while only 47 miss hold at all.
+
+The chain order adds to it. The chains are stitched after global placement, before any leaf buffer exists, and 2,328 hops (53%) join flops of two different leaf buffers.
+All 47 misses and all but 3 of the 811 hops below 15 ps are of that kind. The worst are in ``u_bank5``, from flops on ``clkbuf_leaf_424`` to flops on ``clkbuf_leaf_425``, whose clock arrives at 227.1 ps while the data arrives at 202.2 ps (``read_data[93]`` to ``read_data[92]``, -26.6 ps). No same-leaf hop is below +10 ps, but 924 of them lie between 15 and 20 ps and were buffered too.
+
+Two changes are proposed for the next partition run:
+
+- ``flow/lib/post_cts.tcl`` repairs the shift paths at a smaller margin. Before ``repair_timing_helper`` it sets ``set_false_path -hold -to`` on every ``SI`` pin, repairs as now, removes that exception again with ``unset_path_exceptions -hold``, and runs ``repair_timing -hold -hold_margin 10``. The exception must be gone before the stage writes ``4_cts.sdc``, or later stages would not check shift hold at all. At 10 ps, 263 hops need repair instead of 2,443, which at the present 1.4 buffers a repaired hop is about 370 buffers in place of 3,441, a saving of about 3,000.
+- ``stitch_scan_chains`` (``flow/lib/scan.tcl``) orders the flops of a band by leaf buffer, then along the band, and is called again after the tree to restitch the ``SI`` pins before the repair. Had every hop behaved like a same-leaf hop, 1,984 hops instead of 2,443 would have needed repair at the 20 ps margin (about 650 buffers fewer), and with the 10 ps margin above nearly none.
+
+Whether 10 ps is enough for the routed shift paths was not checked. The 20 ps margin was set from the functional paths, where routing took up to 19 ps of hold, and a shift hop between neighbours has almost no wire. The scan mode's hold at sign-off on the next run will tell.

@@ -86,10 +86,34 @@ proc read_parasitics {} {
 # The SDC's port budgets measure clock arrivals, so the parasitics are read
 # before it. They are read again after it, because OpenSTA times a load set
 # after read_spef wrongly until the SPEF is read again.
+# Sign-off times the top with the partitions as views, so its port budgets count
+# from the mean clock arrival of the top's own registers. Flat, the copies'
+# 19,000 registers moved that reference 20 ps later at SS (run top-h), so they
+# are left out of the registers that the SDC measures.
+rename ::sta::all_registers ::flat_all_registers
+proc ::sta::all_registers {args} {
+    set kept {}
+    foreach object [::flat_all_registers {*}$args] {
+        set name [sta::get_full_name $object]
+        set inside 0
+        foreach instance $::instances {
+            if {[string match $instance/* $name]} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            lappend kept $object
+        }
+    }
+    return $kept
+}
 read_parasitics
 set ::clock_tree_built 1
 source $sdc
 read_parasitics
+rename ::sta::all_registers {}
+rename ::flat_all_registers ::sta::all_registers
 set_propagated_clock [all_clocks]
 
 # annotation
@@ -203,4 +227,7 @@ report_clock_skew -hold -digits 1 >> $report
 puts "flat timing $corner: setup $setup_slack ps, hold $hold_slack ps, [llength $unannotated] unannotated drivers, report $report"
 if {[llength $unannotated] + $partial > $unannotated_limit} {
     error "flat_timing: [llength $unannotated] unannotated and $partial partially annotated drivers, more than $unannotated_limit"
+}
+if {$setup_slack < 0 || $hold_slack < 0} {
+    error "flat_timing: FAIL at the $corner corner, setup $setup_slack ps, hold $hold_slack ps"
 }
