@@ -265,12 +265,11 @@ foreach name [touched_nets] {
 puts "eco: $changed_cells cells new, resized or moved; wires of $rerouted nets removed"
 
 # incremental route
-# The new routes take each net's resistance into account, as the flow's did.
-set route_options {}
-if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE)} {
-    lappend route_options -resistance_aware
-}
-global_route -end_incremental {*}$route_options -congestion_report_file $out/eco_congestion.rpt
+# The new routes are not resistance-aware. With -resistance_aware here, a trial
+# on the routed database of run top-h ended detailed routing with five shorts and
+# spacing faults against the partitions' obstructions on M4 and M6 in the
+# channels, which 64 iterations did not clear.
+global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 
 # ECO_REROUTE_ALL: once the global routes are complete, the wires of every net
 # are removed, and detailed routing starts afresh from those routes. The
