@@ -54,10 +54,15 @@ flat-timing:
 	grep -H -E '^(setup|hold)_slack_ps' $(flat_work)/slow.rpt $(flat_work)/fast.rpt
 
 # supply drop maps
-# The drop is drawn against the typical corner's supply, at which [power] runs.
+# The drop is drawn against the typical corner's supply, at which [power] runs,
+# on the dense-scene frame. The run names go into the titles.
 ir_run = build/signoff/doa_top
+ir_angle_run = build/signoff/doa_angle
 ir_maps = build/ir_maps
 ir_supply = 0.7
+IR_TOP_RUN_NAME ?= TOP
+IR_ANGLE_RUN_NAME ?= ANGLE
+ir_caption = DENSE-SCENE FRAME, RUN $1
 
 .PHONY: ir-maps
 ir-maps:
@@ -65,10 +70,14 @@ ir-maps:
 	printf 'Instance,Terminal,Layer\nu_cell,VDD,M1\n' > $(ir_maps)/headless.voltage.csv
 	! python3 scripts/ir_map.py $(ir_maps)/headless.voltage.csv $(ir_maps)/headless.png > $(ir_maps)/negative.log
 	grep -q 'has no x column' $(ir_maps)/negative.log
-	ls $(ir_run)/ir/*.voltage.csv > /dev/null
-	for csv in $(ir_run)/ir/*.voltage.csv; do \
-	    python3 scripts/ir_map.py --supply $(ir_supply) $$csv $(ir_maps)/$$(basename $$csv .voltage.csv).png; \
+	for net in VDD VDD_ANG VSS; do \
+	    python3 scripts/ir_map.py --supply $(ir_supply) --rail "$$net IN DOA_TOP" \
+	        --caption "$(call ir_caption,$(IR_TOP_RUN_NAME))" \
+	        $(ir_run)/ir/$$net.voltage.csv $(ir_maps)/doa_top_ir_$$net.png; \
 	done
+	python3 scripts/ir_map.py --supply $(ir_supply) --rail "VDD_ANG IN DOA_ANGLE" \
+	    --caption "$(call ir_caption,$(IR_ANGLE_RUN_NAME))" \
+	    $(ir_angle_run)/ir/VDD.voltage.csv $(ir_maps)/doa_angle_ir_VDD_ANG.png
 
 # layout pictures for the run records
 .PHONY: pictures

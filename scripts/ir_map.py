@@ -111,7 +111,7 @@ def write_png(path, image):
                            + chunk(b'IDAT', zlib.compress(raw, 9)) + chunk(b'IEND', b''))
 
 
-def draw(nodes, net, reference, supply, cells):
+def draw(nodes, net, reference, supply, cells, caption=''):
     x, y, voltage = nodes[:, 0], nodes[:, 1], nodes[:, 2]
     drop = np.abs(reference - voltage) * 1000.0
     width_um = max(x.max() - x.min(), 1e-3)
@@ -132,7 +132,9 @@ def draw(nodes, net, reference, supply, cells):
     bin_px = max(1, MAP_PX // max(rows, columns))
     map_width, map_height = columns * bin_px, rows * bin_px
     width = MARGIN_PX + map_width + MARGIN_PX + BAR_PX + LABEL_PX
-    height = TITLE_PX + max(map_height, 120) + MARGIN_PX
+    title_px = TITLE_PX + (14 if caption else 0)
+    height = title_px + max(map_height, 120) + MARGIN_PX
+    width = max(width, MARGIN_PX + 8 * max(len(caption), 30) + MARGIN_PX)
 
     image = np.zeros((height, width, 3), np.uint8)
     image[:] = BACKGROUND
@@ -140,20 +142,22 @@ def draw(nodes, net, reference, supply, cells):
     tiles[np.isnan(worst)] = BACKGROUND
     # row 0 of the bins is the die's bottom edge
     tiles = np.repeat(np.repeat(tiles[::-1], bin_px, axis=0), bin_px, axis=1)
-    image[TITLE_PX:TITLE_PX + map_height, MARGIN_PX:MARGIN_PX + map_width] = tiles
+    image[title_px:title_px + map_height, MARGIN_PX:MARGIN_PX + map_width] = tiles
 
     # colour scale
     bar_left = MARGIN_PX + map_width + MARGIN_PX
     bar = colour(np.linspace(1.0, 0.0, map_height))[:, None, :]
-    image[TITLE_PX:TITLE_PX + map_height, bar_left:bar_left + BAR_PX] = bar
+    image[title_px:title_px + map_height, bar_left:bar_left + BAR_PX] = bar
     for fraction in (1.0, 0.5, 0.0):
-        top = TITLE_PX + int((1.0 - fraction) * (map_height - 10))
+        top = title_px + int((1.0 - fraction) * (map_height - 10))
         draw_text(image, f'{fraction * top_mv:.2f}', bar_left + BAR_PX + 6, top)
-    draw_text(image, 'mV', bar_left + BAR_PX + 6, TITLE_PX + map_height // 2 + 14)
+    draw_text(image, 'mV', bar_left + BAR_PX + 6, title_px + map_height // 2 + 14)
 
     percent = 100.0 * top_mv / 1000.0 / supply if supply else None
     title = f'{net} WORST {top_mv:.2f} mV' + (f' {percent:.2f}%' if percent is not None else '')
     draw_text(image, title, MARGIN_PX, 6)
+    if caption:
+        draw_text(image, caption, MARGIN_PX, 20)
     return image, top_mv, percent
 
 
@@ -165,6 +169,8 @@ def main():
                         help='nominal supply in V; default for a power net: its highest node voltage')
     parser.add_argument('--layer', help='only nodes on this layer')
     parser.add_argument('--bins', type=int, default=120, help='bins along the longer side')
+    parser.add_argument('--rail', help='name in the title, default the net')
+    parser.add_argument('--caption', default='', help='second title line: load and run')
     args = parser.parse_args()
 
     net = Path(args.csv).name.split('.')[0]
@@ -176,7 +182,7 @@ def main():
         if supply is None and not ground:
             supply = float(nodes[:, 2].max())
         reference = 0.0 if ground else supply
-        image, top_mv, percent = draw(nodes, net, reference, supply, args.bins)
+        image, top_mv, percent = draw(nodes, args.rail or net, reference, supply, args.bins, args.caption)
         write_png(args.png, image)
     except (OSError, MapError) as error:
         print(f'error: {error}')
