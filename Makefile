@@ -35,6 +35,8 @@ all: place-angle place-top
 angle_config = flow/doa_angle/config.mk
 angle_work = build/flow/doa_angle
 angle_results = $(angle_work)/results/asap7/doa_angle/base
+# the partition is signed off on its ECO stage's database (make eco-angle)
+angle_signoff = $(angle_work)/results/asap7/doa_angle/eco
 angle_logs = $(angle_work)/logs/asap7/doa_angle/base
 angle = $(ORFS) DESIGN_CONFIG=$(angle_config) WORK_HOME=$(angle_work)
 angle_vars = $(angle_work)/objects/asap7/doa_angle/base/vars.tcl
@@ -101,7 +103,18 @@ $(angle_work)/abstract.done: $(angle_work)/abstract.hash $(angle_work)/final.don
 	done
 	touch $@
 
-.PHONY: synth-angle floorplan-angle place-angle cts-angle route-angle final-angle abstract-angle
+# The partition's ECO stage keeps its pins and outline, so the top is built on
+# the base views and signed off on those of the ECO stage, written the same way
+# from the flow's constraints of the base variant.
+$(angle_work)/abstract_eco.done: $(angle_work)/abstract.hash $(angle_work)/eco.done $(angle_vars) $(call rebuild_if_missing,$(angle_signoff)/doa_angle_fast.lib)
+	for corner in slow fast typical; do \
+	    FLOW_VARS=$(angle_vars) VIEW_RESULTS=$(angle_signoff) VIEW_SOURCE=6_final VIEW_SDC=$(angle_results)/6_final.sdc \
+	        VIEW_CORNER=$$corner VIEW_OUT=$(angle_signoff) \
+	        $(OPENROAD) flow/lib/abstract.tcl > $(angle_work)/logs/asap7/doa_angle/eco/abstract_$$corner.log; \
+	done
+	touch $@
+
+.PHONY: synth-angle floorplan-angle place-angle cts-angle route-angle final-angle abstract-angle abstract-angle-eco
 synth-angle: $(angle_work)/synth.done
 floorplan-angle: $(angle_work)/floorplan.done
 place-angle: $(angle_work)/place.done
@@ -109,6 +122,7 @@ cts-angle: $(angle_work)/cts.done
 route-angle: $(angle_work)/route.done
 final-angle: $(angle_work)/final.done
 abstract-angle: $(angle_work)/abstract.done
+abstract-angle-eco: $(angle_work)/abstract_eco.done
 
 # The flow fails on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal placement or an unconnected supply.
@@ -265,15 +279,15 @@ final_checks = scan-shift-angle scan-shift-top check-domains check-channels flat
 final_vars = SCAN_TOP_ODB=$(top_signoff)/6_final.odb CHANNELS_ODB=$(top_signoff)/6_final.odb
 
 .PHONY: signoff check-floorplan-routed
-signoff: $(angle_work)/abstract.done $(top_signoff_done) macro-libs
+signoff: $(angle_work)/abstract_eco.done $(top_signoff_done) macro-libs
 	status=0; \
 	signoff run signoff/doa_angle.toml -j $(NUM_CORES) --out build/signoff/doa_angle || status=1; \
 	signoff run signoff/doa_top.toml -j $(NUM_CORES) --out build/signoff/doa_top || status=1; \
 	for check in $(final_checks); do $(MAKE) $$check $(final_vars) || status=1; done; \
-	python3 scripts/check_slvt.py $(angle_results)/6_final.v || status=1; \
+	python3 scripts/check_slvt.py $(angle_signoff)/6_final.v || status=1; \
 	python3 scripts/check_slvt.py $(top_signoff)/6_final.v || status=1; \
 	exit $$status
 
 check-floorplan-routed: $(angle_work)/final.done $(angle_vars)
-	CHECK_ODB=$(angle_results)/6_final.odb CHECK_VARS=$(angle_vars) \
+	CHECK_ODB=$(angle_signoff)/6_final.odb CHECK_VARS=$(angle_vars) \
 	    $(OPENROAD) scripts/check_floorplan.tcl

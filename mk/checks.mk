@@ -1,6 +1,6 @@
 # scan and power domains
 CHECKS_WORK ?= build/checks
-SCAN_ANGLE_ODB ?= $(angle_results)/6_final.odb
+SCAN_ANGLE_ODB ?= $(angle_signoff)/6_final.odb
 SCAN_TOP_ODB ?= $(top_results)/3_place.odb
 DOMAINS_ODB ?= $(SCAN_TOP_ODB)
 DOMAINS_PARTITION ?= $(angle_results)/1_2_yosys.v

@@ -29,8 +29,8 @@ kit_cell_libs = $(foreach vt,L R SL,$(addprefix $(kit_nldm)/asap7sc7p5t_,AO_$(vt
 flat_work = build/flat_timing
 flat_top_netlist = $(top_signoff)/6_final.v
 flat_top_spef = $(top_signoff)/6_final.spef
-flat_block_netlist = $(angle_results)/6_final.v
-flat_block_spef = $(angle_results)/6_final.spef
+flat_block_netlist = $(angle_signoff)/6_final.v
+flat_block_spef = $(angle_signoff)/6_final.spef
 flat_sdc = constraints/doa_top/func.sdc
 
 flat = FLAT_TOP_NETLIST=$(flat_top_netlist) FLAT_TOP_SPEF=$(flat_top_spef) \
@@ -80,7 +80,25 @@ ir-maps:
 	    $(ir_angle_run)/ir/VDD.voltage.csv $(ir_maps)/doa_angle_ir_VDD_ANG.png
 
 # layout pictures for the run records
+# The pictures are drawn from the databases, so no power mesh or routing hides
+# the placement. Both levels take PICTURE_RUN unless given their own run name.
+PICTURE_RUN ?=
+PICTURE_TOP_RUN ?= $(PICTURE_RUN)
+PICTURE_ANGLE_RUN ?= $(PICTURE_RUN)
+PICTURE_DIR ?= runs
+picture_work = build/pictures
+layout_dump = $(OPENROAD) scripts/layout_dump.tcl
+layout_png = python3 scripts/layout_png.py --partition doa_angle
+
 .PHONY: pictures
 pictures:
-	klayout -zz -r scripts/layout_png.py -rd gds=$(angle_results)/6_final.gds -rd png=runs/doa_angle_route.png -rd size=480
-	klayout -zz -r scripts/layout_png.py -rd gds=$(top_signoff)/6_final.gds -rd png=runs/doa_top_route.png -rd size=640
+	mkdir -p $(picture_work) $(PICTURE_DIR)
+	! LAYOUT_ODB=$(picture_work)/missing.odb LAYOUT_DUMP=$(picture_work)/missing.txt \
+	    $(layout_dump) > $(picture_work)/negative.log 2>&1
+	grep -q 'missing database $(picture_work)/missing.odb' $(picture_work)/negative.log
+	LAYOUT_ODB=$(top_signoff)/6_final.odb LAYOUT_DUMP=$(picture_work)/doa_top.txt \
+	    $(layout_dump) > $(picture_work)/doa_top.log
+	$(layout_png) --run '$(PICTURE_TOP_RUN)' --width 640 $(picture_work)/doa_top.txt $(PICTURE_DIR)/doa_top_route.png
+	LAYOUT_ODB=$(angle_signoff)/6_final.odb LAYOUT_DUMP=$(picture_work)/doa_angle.txt \
+	    $(layout_dump) > $(picture_work)/doa_angle.log
+	$(layout_png) --run '$(PICTURE_ANGLE_RUN)' --width 480 $(picture_work)/doa_angle.txt $(PICTURE_DIR)/doa_angle_route.png

@@ -1,5 +1,5 @@
 # hand-off views
-VIEWS_ANGLE_RESULTS ?= $(angle_results)
+VIEWS_ANGLE_RESULTS ?= $(angle_signoff)
 VIEWS_TOP_RESULTS ?= $(top_signoff)
 VIEWS_DIR ?= build/views
 
@@ -58,7 +58,7 @@ rm -rf $$out $$work; \
 mkdir -p $$out $$work/source; \
 ln -s $(abspath $2)/6_final.odb $$work/source/6_final.odb; \
 ln -s $(abspath $2)/6_final.spef $$work/source/6_final.spef; \
-ln -s $(abspath $2)/$4 $$work/source/6_final.sdc; \
+ln -s $(abspath $4) $$work/source/6_final.sdc; \
 printf '%s\n' 'source $3' "set ::env(RESULTS_DIR) $$work/source" > $$work/vars.tcl; \
 \
 cp $2/6_final.gds $$out/$1.gds || status=1; \
@@ -101,18 +101,19 @@ views_outline = awk -v die="$$(awk -F'"' '/^set env\(DIE_AREA\)/ {print $$2}' $1
 views: views-angle views-top
 
 views-angle: views-negative $(views_work)/netlist.tcl $(views_work)/mode.tcl
-	$(call write_views,doa_angle,$(VIEWS_ANGLE_RESULTS),$(angle_vars),6_final.sdc,$(views_angle_modes),,$(VIEWS_DIR))
+	$(call write_views,doa_angle,$(VIEWS_ANGLE_RESULTS),$(angle_vars),$(angle_results)/6_final.sdc,$(views_angle_modes),,$(VIEWS_DIR))
 
-# The ECO stage writes its constraints only as 6_1_fill.sdc, which holds the
-# same flow constraints as the base variant's 6_final.sdc.
+# The ECO stage writes its constraints as 6_1_fill.sdc, which holds the last
+# functional SDC of its repair. The timing models are written from the flow's
+# constraints of the base variant, as the partition's views are.
 views-top: views-negative $(views_work)/netlist.tcl $(views_work)/mode.tcl
-	$(call write_views,doa_top,$(VIEWS_TOP_RESULTS),$(top_vars),6_1_fill.sdc,$(views_top_modes),upf/doa_top.upf,$(VIEWS_DIR))
+	$(call write_views,doa_top,$(VIEWS_TOP_RESULTS),$(top_vars),$(top_results)/6_final.sdc,$(views_top_modes),upf/doa_top.upf,$(VIEWS_DIR))
 
 # The negative input is a partition database folder that does not exist.
 views-negative: $(views_work)/netlist.tcl $(views_work)/mode.tcl
 	rm -rf $(views_negative)
 	mkdir -p $(views_negative)
-	! ( $(call write_views,doa_angle,$(views_negative)/nowhere,$(angle_vars),6_final.sdc,$(views_angle_modes),,$(views_negative)) ) \
+	! ( $(call write_views,doa_angle,$(views_negative)/nowhere,$(angle_vars),$(angle_results)/6_final.sdc,$(views_angle_modes),,$(views_negative)) ) \
 	    > $(views_negative)/views.log 2>&1
 	grep -q 'views: $(views_negative)/doa_angle/doa_angle.gds is missing or empty' $(views_negative)/views.log
 	grep -q 'views: $(views_negative)/doa_angle/doa_angle_mbist.sdc is missing or empty' $(views_negative)/views.log

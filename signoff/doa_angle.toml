@@ -2,10 +2,12 @@ include = "signoff/doa_angle.limits.toml"
 design = "designs/doa_angle.json"
 
 [vars]
-results = "build/flow/doa_angle/results/asap7/doa_angle/base"
+base = "build/flow/doa_angle/results/asap7/doa_angle/base"
+# the ECO stage's results (make eco-angle)
+results = "build/flow/doa_angle/results/asap7/doa_angle/eco"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 

@@ -6,7 +6,8 @@ patience = 4
 base = "build/flow/doa_top/results/asap7/doa_top/base"
 # the ECO stage's results (make eco-top)
 results = "build/flow/doa_top/results/asap7/doa_top/eco"
-angle = "build/flow/doa_angle/results/asap7/doa_angle/base"
+# the partition's ECO stage, with its views (make abstract-angle-eco)
+angle = "build/flow/doa_angle/results/asap7/doa_angle/eco"
 
 [files]
 synth = "$base/1_2_yosys.v"

@@ -89,3 +89,13 @@ export SKIP_REPORT_METRICS = 0
 # final
 # The fakeram and register file views have no layout, so their GDS cells stay empty.
 export GDS_ALLOW_EMPTY = fake.*
+
+# eco
+# Repair reads the sign-off constraints of func for setup and hold, those of
+# scan for the shift paths' hold, and func again for a last setup and design
+# pass; mbist.sdc is func.sdc read unchanged. Every net is routed afresh from
+# the global routes, because the incremental detailed route can stop on a pin
+# without access (DRT-1231, seen at the top in run top-h).
+export ECO_REPAIR_STEPS = {constraints/doa_angle/func.sdc {design setup hold}} {constraints/doa_angle/scan.sdc {hold}} {constraints/doa_angle/func.sdc {setup design}}
+export ECO_SLEW_MARGIN = 35
+export ECO_REROUTE_ALL = 1

@@ -1,5 +1,5 @@
 source $::env(FLOW_VARS)
-set results $::env(RESULTS_DIR)
+set results [expr {[info exists ::env(VIEW_RESULTS)] ? $::env(VIEW_RESULTS) : $::env(RESULTS_DIR)}]
 set design $::env(DESIGN_NAME)
 set corner $::env(VIEW_CORNER)
 set out [expr {[info exists ::env(VIEW_OUT)] ? $::env(VIEW_OUT) : $results}]
@@ -12,7 +12,7 @@ read_db $results/$::env(VIEW_SOURCE).odb
 
 # The views are timed without the SDC's driving cells, because write_timing_model
 # counts the clock port's driver into every arc.
-set source [open $results/$::env(VIEW_SOURCE).sdc]
+set source [open [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : "$results/$::env(VIEW_SOURCE).sdc"}]]
 set sdc [open $out/$design.views.sdc w]
 foreach line [split [read $source] \n] {
     if {![string match set_driving_cell* $line]} {
