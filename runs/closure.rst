@@ -1,0 +1,57 @@
+Closure round: runs angle-g and top-i
+=====================================
+
+Run top-h left three misses at the top, and flat timing missed setup by 27.8 ps.
+Each was traced to a cause before this round, and every fix below went into one rebuild of both levels.
+
+Causes and fixes
+----------------
+
+Setup on ``scan_out[16]`` (-45.1 ps in func, angle_off and mbist).
+Top chain 16 ended at a flop of link 0 and reached its pin at the P2-P3 channel through 17 buffers, and the flow's SDC left scan outputs out of setup repair.
+The stitch now takes the flops nearest each chain's ``scan_in`` and ``scan_out`` pins as its first and last, and puts an AND with ``test_mode`` (``scan_out_gate_N``) between the last flop and the pin, so the top's chain outputs are held low outside test mode as the partitions' already were.
+``check-domains`` asks for exactly one gate after each top chain's last flop and fails on a chain without it (``tests/cases/checks/domains_ungated_chain.v``).
+The nearest flops stand at the north end of the P2-P3 channel, 186 um from the pins, because the channel holds no top flop; chain 19 (``clk_reg``) starts and ends at the register port's flops, whose pins sit across ``u_angle2`` from it.
+
+Setup on 18 register endpoints (-8.0 ps).
+The same path, ``point_tready`` to ``u_point_unit.u_queue_control.spare_reg[32]``, read +1.7 ps on the ECO's SDC and -8.0 ps on sign-off's func SDC.
+The difference is the port budgets' reference: the ECO read the flow's written SDC, which holds the mean clock arrival of the placed tree (543.2 ps), where sign-off measures the routed one (553.0 ps).
+The ECO stage now reads the sign-off SDCs themselves after the routed SPEF, in steps: func (design, setup, hold), scan (hold), func again (setup, design), with the nets changed by earlier steps estimated again (``ECO_REPAIR_STEPS``).
+
+Slew (5 pins up to 0.352 ns).
+The pins were channel nets from the top area to ``u_angle3`` that the ECO's full reroute made 20 to 43% heavier in wire capacitance than the extraction that its repair had read (``place5692/Y`` 25.4 fF before, 36.4 fF after).
+The ECO's design repair now keeps 35% of the slew limit (``ECO_SLEW_MARGIN``).
+A trial with resistance-aware global routing inside the ECO ended detailed routing with five shorts against partition obstructions in the channels, so that option stays off there.
+
+Gate simulation from the seed-3 state.
+The partition's ``reset_n_reg`` registered ``rst_n`` with no reset of its own, and the top ungates a partition's clock while ``rst_n`` is low, so at the first edge the whole partition took one step from random state (``u_angle1``: a random ``valid_reg`` of ``angle_power`` raised ``power_valid`` in IDLE).
+The flop is now the kit's DFFASRHQN with its set on ``rst_n``; release still comes one edge after ``rst_n`` rises.
+On the top-h netlists with the fixed RTL the gate simulation passed all 12 tests from seeds 1 to 3 and from all ones (48 runs).
+``xprop_check.sh --angle`` starts the partition from all X and fails on 19 unknown handshakes with the old flop.
+
+Flat timing.
+Flat timing took the port budgets' reference over all 23,156 registers, 19,056 of them in the copies, which moved it 19.7 ps later at SS than sign-off's; it now measures the top's own registers, and the script fails on a negative slack.
+The partition's views carried each output's port net as pin capacitance, which the top counted again (``pk_row[4]`` 10 ps slow at FF, its hold 17 ps better than flat); the views now have none (``runs/flat-timing.rst``).
+
+Results
+-------
+
+Run top-i's ECO stage, its own timing check on the sign-off SDCs before and after repair (SS setup, FF hold, slew pins over 0.32 ns at SS):
+
+========= ============= ============= ============ ============ ======= =======
+mode      setup before  setup after   hold before  hold after   slew    slew
+                                                                before  after
+========= ============= ============= ============ ============ ======= =======
+func      -37.8 ps      +4.2 ps       +3.8 ps      +1.7 ps      59      21
+angle_off +3.4 ps       +4.2 ps       +3.8 ps      +1.7 ps      59      21
+scan      +631.6 ps     +626.8 ps     +3.8 ps      +1.7 ps      59      21
+========= ============= ============= ============ ============ ======= =======
+
+The worst remaining slew is ``place6527/Y`` at 0.359 ns, and most of the rest are on the ``scan_en`` tree to ``u_point_unit.u_generator`` (0.337 ns).
+Run top-i has not been through sign-off.
+
+Run angle-g (the partition rebuilt with the reset flop) failed sign-off on its base database: setup -20.1 ps at SS on ``g_lane[3].u_lane.real_imag_reg[23]`` and four more lane endpoints, hold +4.9 ps at FF, and 18 pins over the slew limit at SS (worst 0.332 ns).
+Run angle-f had passed with +3.8 ps on the same RTL less the reset flop, so the difference is the placement of a new run, not a path that the flop created: the recovery check on its set reads +60 ps.
+The partition now has an ECO stage like the top's, with the sign-off SDCs and all nets routed afresh, and is to be signed off on it (``signoff/doa_angle.toml``), with the top signed off on views written from it; that stage had not finished when this record was written.
+
+Not run in this round: sign-off of run top-i, the partition's ECO stage to its end, flat timing, scan shift, domains and channels on run top-i, and the power-cycle simulation of the final netlists.

@@ -6,9 +6,11 @@ Four placed copies of one hardened partition, `doa_angle`, hold the channel vect
 
 ![routed top doa_top with its four partitions](runs/doa_top_route.png)
 
-RTL is frozen at this commit: the RTL of both levels, the partition outline (181.764 by 185.76 um), the top's L (574 by 391.28 um) and the bump map are fixed, and later changes to them are ECOs.
-The partition `doa_angle` is routed and passes every check of the sign-off command (run angle-f, `runs/angle-route.rst`, figures in `runs/signoff.csv`).
-The top is routed to GDS through its ECO stage (run top-h, `runs/top-route.rst`) and its sign-off verdict is OPEN: it passes 27 checks, DRC, LVS and record among them, static drop, clocks, port budgets and the function checks, and misses three, each in `signoff/pending` with its figure: setup by 45.1 ps on the scan output `scan_out[16]` and by 8.0 ps on 18 register endpoints, five pins over the slew limit by at most 32 ps, and the gate simulation of the synthesis netlist from one of three random initial states. The own checks (clamps, channels, scan shift, flat timing, drop maps) were run on the same database; flat timing misses setup by 27.8 ps.
+The design is not signed off.
+The figures in the table below come from the last complete sign-off runs, angle-f for the partition and top-h for the top.
+Since then the RTL of the partition was changed once, for a fault found by the gate simulation: its reset flop now takes `rst_n` on an asynchronous set, so that the partition is in reset at the first edge of a clock that the top ungates during reset.
+The top's own chains now start and end at the flops nearest their scan pins and pass an AND with `test_mode` before their `scan_out` pin, and the ECO stage of both levels repairs on the sign-off constraints of func and scan read on the routed tree (`runs/closure.rst`).
+Both levels were rebuilt with these changes (runs angle-g and top-i). Sign-off of run angle-g's base database failed on setup (-20.1 ps) and slew, and its ECO stage had not finished; run top-i's ECO stage reads setup +4.2 ps and hold +1.7 ps on the sign-off constraints but has not been signed off. Every open item is in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -18,7 +20,7 @@ Figures that involve the fakeram macros rest on their typical-only views and are
 |---|---|---|---|
 | clk_core, partition | 1.1 GHz (0.909 ns) at SS, 0.63 V, 100 C, every mode, SS, TT and FF | setup +3.8 ps, hold +7.2 ps worst over func, scan and mbist at SS, TT, FF | sign-off, angle-f |
 | clk_core, top | as above | setup -45.1 ps (`scan_out[16]`) and -8.0 ps on 18 register endpoints, hold +7.6 ps, worst over func, angle_off, scan and mbist at SS, TT, FF | sign-off, top-h |
-| flat timing | both levels together | setup -27.8 ps, hold +25.7 ps at SS; setup +170.2 ps, hold +6.9 ps at FF | `make flat-timing`, top-h |
+| flat timing | both levels together | setup -27.8 ps, hold +25.7 ps at SS; setup +170.2 ps, hold +6.9 ps at FF, with the port reference then taken over every register (now the top's own, as sign-off does) | `make flat-timing`, top-h |
 | top static drop | at most 2.0% | VDD 1.04%, VDD_ANG 1.14%, VSS 1.26% (maps in `runs/doa_top_ir_*.png`) | sign-off ir, top-h |
 | top power | | 203.5 mW on the dense-scene frame, 189.6 mW of it macros and partitions | sign-off power, top-h |
 | detection time | at most 768 cycles | 768 (`FIGURE detection_cycles`) | bench `+test=workload` |
@@ -63,7 +65,7 @@ LANES 2 would come nearer the planned 26,000 cells, but it doubles the detection
 | flow | the Tcl flow library and the per-block setup, floorplan, pin and grid scripts |
 | upf | power intent of `doa_top` |
 | scripts | the project's own checks and the picture and IR map scripts |
-| mk | make rules of the own checks, the macro views without power and flat timing |
+| mk | make rules of the own checks, the ECO stages, flat timing, the memory BIST simulation of the final netlists (`make mbist-sim`) and the hand-off views (`make views`) |
 | signoff | sign-off configurations, locked limits and the pending list |
 | doc | specification, interface, floorplan and clocking, integration notes, design review |
 | runs | run table and records |
@@ -71,7 +73,7 @@ LANES 2 would come nearer the planned 26,000 cells, but it doubles the detection
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, together with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3 with numpy.
-Where the command does not measure a target, the project's own scripts do, each with a negative input that it must reject: the scan shift simulation (`scripts/scan_shift.py`), the power-domain check (`scripts/check_domains.py`), the channel check (`scripts/check_channels.tcl`), flat timing across both levels (`scripts/flat_timing.tcl`), the four-state reset check (`scripts/xprop_check.sh`), the SLVT share (`scripts/check_slvt.py`) and the floorplan check (`scripts/check_floorplan.tcl`).
+Where the command does not measure a target, the project's own scripts do, each with a negative input that it must reject: the scan shift simulation (`scripts/scan_shift.py`), the power-domain check (`scripts/check_domains.py`), the channel check (`scripts/check_channels.tcl`), flat timing across both levels (`scripts/flat_timing.tcl`), the four-state reset check of both levels (`scripts/xprop_check.sh`), the SLVT share (`scripts/check_slvt.py`) and the floorplan check (`scripts/check_floorplan.tcl`).
 
 ## Use
 
