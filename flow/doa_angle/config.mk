@@ -98,4 +98,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # without access (DRT-1231, seen at the top in run top-h).
 export ECO_REPAIR_STEPS = {constraints/doa_angle/func.sdc {design setup hold}} {constraints/doa_angle/scan.sdc {hold}} {constraints/doa_angle/func.sdc {setup design}}
 export ECO_SLEW_MARGIN = 35
+# The sign-off SDCs hold these ports by case analysis, which design repair
+# would otherwise read as a reason to leave their trees alone (flow/lib/eco.tcl).
+export ECO_DESIGN_FREE_PORTS = test_mode scan_en
 export ECO_REROUTE_ALL = 1

@@ -146,3 +146,6 @@ export ECO_REPAIR_STEPS = {constraints/doa_top/func.sdc {design setup hold}} {co
 # wire capacitance over the extraction that the repair had read, and five
 # ended over the slew limit, so the repair keeps 35% of the slew limit.
 export ECO_SLEW_MARGIN = 35
+# The sign-off SDCs hold these ports by case analysis, which design repair
+# would otherwise read as a reason to leave their trees alone (flow/lib/eco.tcl).
+export ECO_DESIGN_FREE_PORTS = test_mode scan_en scan_in*

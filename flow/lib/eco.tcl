@@ -189,6 +189,32 @@ proc read_mode {sdc} {
     report_worst_slack -min
 }
 
+# Design repair leaves a net alone while case analysis holds it, so in every
+# mode the scan_en and test_mode trees (held 0 in func, 1 in scan) kept the slew
+# of the routed extraction: run top-i ended its ECO stage with 21 pins over the
+# slew limit at SS, most on the scan_en tree to u_point_unit.u_generator. The
+# ports in ECO_DESIGN_FREE_PORTS are freed of case analysis for the design
+# repair, as after the clock tree, and the mode is read again afterwards.
+proc repair_design_free {sdc} {
+    global slew_margin
+    set freed {}
+    if {[info exists ::env(ECO_DESIGN_FREE_PORTS)]} {
+        foreach pattern $::env(ECO_DESIGN_FREE_PORTS) {
+            set ports [get_ports -quiet $pattern]
+            if {[llength $ports] == 0} {
+                error "eco: ECO_DESIGN_FREE_PORTS names $pattern, which matches no port"
+            }
+            unset_case_analysis $ports
+            lappend freed $pattern
+        }
+    }
+    puts "eco: design repair with case analysis lifted from: $freed"
+    repair_design -slew_margin $slew_margin -cap_margin 20 -verbose
+    if {[llength $freed] > 0} {
+        read_mode $sdc
+    }
+}
+
 set steps [expr {[info exists ::env(ECO_REPAIR_STEPS)] ? $::env(ECO_REPAIR_STEPS)
                  : [list [list $source/6_1_fill.sdc {design hold setup}]]}]
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 20}]
@@ -215,7 +241,9 @@ foreach step $steps {
     set first 0
     foreach action $actions {
         switch $action {
-            design {repair_design -slew_margin $slew_margin -cap_margin 20 -verbose}
+            design {
+                repair_design_free $sdc
+            }
             hold {repair_timing -hold -hold_margin 8 -verbose}
             setup {repair_timing -setup -setup_margin 5 -verbose}
             default {error "eco: unknown repair step $action"}
