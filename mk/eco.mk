@@ -29,7 +29,7 @@ angle_eco_logs = $(angle_work)/logs/asap7/doa_angle/eco
 angle_eco_sdc = constraints/doa_angle/func.sdc constraints/doa_angle/scan.sdc
 
 $(angle_work)/eco.hash: $(angle_work)/final.hash FORCE
-	@{ cat $<; $(call section,$(angle_config),eco); cat flow/lib/eco.tcl; } | $(update_stamp)
+	@{ cat $<; $(call section,$(angle_config),eco); cat flow/lib/eco.tcl flow/doa_angle/eco_pre_repair.tcl; } | $(update_stamp)
 
 $(angle_work)/eco.done: $(angle_work)/eco.hash $(angle_work)/final.done $(angle_vars) $(call rebuild_if_missing,$(angle_eco)/6_final.gds)
 	$(call eco_negative,$(angle_vars),$(angle_results),$(angle_eco)/negative)

@@ -102,3 +102,7 @@ export ECO_SLEW_MARGIN = 35
 # would otherwise read as a reason to leave their trees alone (flow/lib/eco.tcl).
 export ECO_DESIGN_FREE_PORTS = test_mode scan_en
 export ECO_REROUTE_ALL = 1
+# The flops at both ends of each failing setup path take their SLVT twin before
+# the repair, which may not resize a scan flop (eco_pre_repair.tcl).
+export ECO_PRE_REPAIR_TCL = $(BLOCK_DIR)/eco_pre_repair.tcl
+export ECO_ALLOW_CONGESTION = 1

@@ -297,7 +297,14 @@ puts "eco: $changed_cells cells new, resized or moved; wires of $rerouted nets r
 # on the routed database of run top-h ended detailed routing with five shorts and
 # spacing faults against the partitions' obstructions on M4 and M6 in the
 # channels, which 64 iterations did not clear.
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+# ECO_ALLOW_CONGESTION: the partition's incremental global route of run angle-h
+# stopped with GRT-0116 at 15% usage over all layers. Detailed routing must then
+# end without a violation, which the stage checks below.
+set grt_args [list -congestion_report_file $out/eco_congestion.rpt]
+if {[info exists ::env(ECO_ALLOW_CONGESTION)] && $::env(ECO_ALLOW_CONGESTION)} {
+    lappend grt_args -allow_congestion
+}
+global_route -end_incremental {*}$grt_args
 
 # ECO_REROUTE_ALL: once the global routes are complete, the wires of every net
 # are removed, and detailed routing starts afresh from those routes. The
