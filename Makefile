@@ -207,7 +207,7 @@ cts-top: $(top_work)/cts.done
 route-top: $(top_work)/route.done
 final-top: $(top_work)/final.done
 
-include mk/checks.mk mk/power.mk mk/eco.mk mk/views.mk mk/mbist.mk
+include mk/checks.mk mk/power.mk mk/eco.mk mk/views.mk mk/mbist.mk mk/power_cycle.mk
 
 # checks
 .PHONY: bench model-check own-checks early early-angle early-top check-floorplan cases test
@@ -275,14 +275,16 @@ test:
 # command on each level and the project's own checks on the final databases.
 # It takes hours and runs outside CI. Every part runs, and the target fails at
 # the end if any part failed.
-final_checks = scan-shift-angle scan-shift-top check-domains check-channels flat-timing ir-maps check-floorplan-routed mbist-sim
+final_checks = scan-shift-angle scan-shift-top check-domains check-channels flat-timing ir-maps check-floorplan-routed mbist-sim power-cycle
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
 final_vars = SCAN_TOP_ODB=$(top_signoff)/6_final.odb CHANNELS_ODB=$(top_signoff)/6_final.odb
 
 .PHONY: signoff check-floorplan-routed
 signoff: $(angle_work)/abstract_eco.done $(top_signoff_done) macro-libs
 	status=0; \
-	signoff run signoff/doa_angle.toml -j $(NUM_CORES) --out build/signoff/doa_angle || status=1; \
-	signoff run signoff/doa_top.toml -j $(NUM_CORES) --out build/signoff/doa_top || status=1; \
+	signoff run signoff/doa_angle.toml $(SIGNOFF_ARGS) -j $(NUM_CORES) --out build/signoff/doa_angle || status=1; \
+	signoff run signoff/doa_top.toml $(SIGNOFF_ARGS) -j $(NUM_CORES) --out build/signoff/doa_top || status=1; \
 	for check in $(final_checks); do $(MAKE) $$check $(final_vars) || status=1; done; \
 	python3 scripts/check_slvt.py $(angle_signoff)/6_final.v || status=1; \
 	python3 scripts/check_slvt.py $(top_signoff)/6_final.v || status=1; \
