@@ -55,3 +55,34 @@ Run angle-f had passed with +3.8 ps on the same RTL less the reset flop, so the 
 The partition now has an ECO stage like the top's, with the sign-off SDCs and all nets routed afresh, and is to be signed off on it (``signoff/doa_angle.toml``), with the top signed off on views written from it; that stage had not finished when this record was written.
 
 Not run in this round: sign-off of run top-i, the partition's ECO stage to its end, flat timing, scan shift, domains and channels on run top-i, and the power-cycle simulation of the final netlists.
+
+Second round: runs angle-h and top-j
+------------------------------------
+
+Both levels were rebuilt from an empty build folder on a new machine, with 8 threads for the partition to its views and 7 for every stage after that.
+Their base databases repeat angle-g and top-i: the partition's base read setup -20.09 ps at SS on ``g_lane[3].u_lane.real_imag_reg[23]`` and 17 slew pins, and the top's ECO stage started from -37.8 ps, as before.
+
+Slew on the scan_en and test_mode trees.
+Design repair leaves a net alone while case analysis holds it, and every sign-off SDC holds ``scan_en`` and ``test_mode`` (0 in func, 1 in scan), so in every mode the ECO stage left both trees at the routed slew.
+Its design repair now lifts the case analysis from the ports listed in ``ECO_DESIGN_FREE_PORTS`` and reads the mode again afterwards.
+On angle-h it found 94 slew violations on those trees and inserted 111 buffers in 90 nets.
+
+Setup on the partition's lane registers.
+The worst path runs from ``g_lane[3].u_lane.sample_reg[3]`` through 25 SLVT gates, clocked at 315.8 ps, to ``real_imag_reg[23]``, clocked at 274.2 ps, so the tree gives it 41.6 ps less than a period (15.5 ps back by pessimism removal).
+With every gate already SLVT, the ECO's repair alone reached -4.1 to -5.1 ps in two trials, because it may not resize a scan flop.
+The partition's ECO stage now runs ``flow/doa_angle/eco_pre_repair.tcl`` first: the 13 flops at both ends of the paths under 5 ps take their SLVT twin (-20.1 to -17.1 ps), and the five endpoints under 5 ps get one or two BUFx4 in front of their clock pin (useful skew), since each had 490 ps or more on the paths that start at it and 190 ps or more of hold on its data.
+That gave +5.2 ps before repair, and the repair then added 10 hold buffers.
+
+Congestion in the ECO's incremental global route.
+The first ECO trial on angle-h stopped with GRT-0116 at the end of the incremental global route, with 15% of the routing resources in use over all layers. The stage now lets that route end congested (``ECO_ALLOW_CONGESTION``) and still fails on any violation left after detailed routing, which ended clean.
+
+Partition ECO stage of run angle-h, its own check on the sign-off SDCs (SS setup, FF hold, pins over 0.32 ns at SS):
+
+====== ============ ============ =========== =========== ====== ======
+mode   setup before setup after  hold before hold after  slew   slew
+                                                         before after
+====== ============ ============ =========== =========== ====== ======
+func   -20.09 ps    +4.71 ps     +5.69 ps    +8.22 ps    17     0
+scan   met          met          +5.69 ps    +8.22 ps    17     0
+====== ============ ============ =========== =========== ====== ======
+
