@@ -47,3 +47,28 @@ S3   A spectrum without a strict local maximum (energy in one  high     ties bro
      detection never completes.                                         detection
 ==== ========================================================= ======== ======================================================= ===============================================
 
+
+Results
+-------
+
+The bench runs pass in ``make test`` (``signoff run --only lock,design,bench,mutants,coverage`` on both levels), last run at commit 59a1b78.
+The runs named below are those of the last rebuild of both levels, angle-h and top-j.
+
+==== =================================================================================================
+id   result
+==== =================================================================================================
+R1   ``+test=workload`` passes with detection_cycles = 768 at both levels
+R2   ``+test=dense_row`` passes
+R3   ``+test=frames`` passes
+R4   ``+test=power`` and ``+test=tables`` pass; the power-cycle simulation passes on the synthesis netlists (``runs/power-cycle.rst``)
+R5   ``+test=tables`` and ``+test=regport`` pass
+R6   ``+test=frames`` and ``+test=power`` pass
+R7   ``+test=core_reset`` and both ``+test=resets_random`` runs pass
+R8   four-state check passes at both levels; scan shift passes through the partition's 4 chains (angle-h) and has not been run on top-j
+R9   sign-off timing of angle-h passes in every mode; that of top-j has not been run (``runs/closure.rst``)
+R10  ``make check-floorplan-routed`` reads 53.1% on angle-h, over the 53% limit (open, ``signoff/pending``)
+R11  sign-off power of angle-h: 46.2 mW on the dense-scene frame; the top's power and drop were not run on top-j
+S1   ``+test=power`` passes
+S2   ``+test=backpressure`` passes
+S3   ``+test=workload`` passes, and the model's self-tests with equal elevation powers pass
+==== =================================================================================================

@@ -21,9 +21,11 @@ top-e     doa_top    detailed route   not read   not read   not read     0      
 top-f     doa_top    GDS, sign-off    -110.4     -0.112     -234.6       0         0          222,470 core   26,488 placed
 top-g     doa_top    GDS, flow report -103.7     -0.104     -100.0 flow  0         0          not read       not read
 top-h     doa_top    ECO, sign-off    -45.1      -0.085     +7.6         0         0          222,473 core   26,933 placed
+angle-h   doa_angle  ECO, sign-off    +4.7       0          +8.2         0         0          not read       32,269 synth
+top-j     doa_top    ECO, own check   +3.3       0          -0.6         0         0          not read       not read
 ========= ========== ================ ========== ========== ============ ========= ========== ============== ===================
 
-top-g's figures are the flow's final report (flow SDC); top-h's are the sign-off command's on the ECO stage's database.
+top-g's figures are the flow's final report (flow SDC); top-h's and angle-h's are the sign-off command's on the ECO stage's database; top-j's are the ECO stage's own check on the sign-off SDCs, since sign-off has not run on it. angle-g and top-i, which had the same base databases as angle-h and top-j, are described in ``closure.rst``.
 
 Records: ``angle-place.rst`` and ``angle-route.rst`` for the partition, ``top-synthesis.rst``, ``top-place.rst`` and ``top-route.rst`` for the top.
 The DRC count is the router's; the sign-off deck's result is in each record.

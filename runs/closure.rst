@@ -86,3 +86,22 @@ func   -20.09 ps    +4.71 ps     +5.69 ps    +8.22 ps    17     0
 scan   met          met          +5.69 ps    +8.22 ps    17     0
 ====== ============ ============ =========== =========== ====== ======
 
+Run angle-h's ECO database passed sign-off (SIGNOFF PASS, 28 checks): setup +4.7 ps at SS, hold +8.2 ps at FF, drop 0.38% on VDD, gate simulation of the synthesis and final netlists from all four initial states, 27 of 30 mutants caught.
+The routed floorplan check reads 53.1% utilization, over the 53% limit, and already did on the base database before its ECO stage, so that stays open (``signoff/pending``).
+
+Top ECO stage of run top-j, its own check on the sign-off SDCs (SS setup, FF hold, pins over 0.32 ns at SS). With the case analysis lifted, its first design repair found 350 slew violations and inserted 254 buffers in 230 nets:
+
+========= ============ ============ =========== =========== ====== ======
+mode      setup before setup after  hold before hold after  slew   slew
+                                                            before after
+========= ============ ============ =========== =========== ====== ======
+func      -37.81 ps    +3.29 ps     +3.77 ps    -0.60 ps    59     1
+angle_off +3.37 ps     +3.29 ps     +3.77 ps    -0.60 ps    59     1
+========= ============ ============ =========== =========== ====== ======
+
+Two misses are left, both made after the repair had read the layout.
+The hold miss is on the port register ``u_input.beat_data[51]`` (-0.60 ps at FF, the next four at +0.3 to +1.7 ps), whose input path was routed afresh after a hold repair with 8 ps of margin.
+The slew miss is ``feed_tree_58_4/A`` (0.343 ns), on a feed that the channel feed step adds after the repair, so no design repair has read it.
+Both point to a second repair round on the ECO stage's own routed database, with design repair after the feeds; that round has not been run.
+
+Not run in this round by the time of this record: sign-off of run top-j, the power-cycle simulation on the final netlists, the hand-off views, and one ``make signoff`` from a clean checkout.

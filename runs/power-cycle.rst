@@ -2,7 +2,7 @@ Power cycle of VDD_ANG
 ======================
 
 ``make power-cycle`` simulates the top's netlist with four copies of the partition's netlist in Icarus Verilog 13.0, four-state, through one full power cycle of VDD_ANG under traffic.
-By default it reads the ECO-stage netlists (``6_final.v``) of both levels. Those did not exist yet, so the run below used the synthesis netlists (``1_2_yosys.v``) of ``doa_top`` and ``doa_angle`` of the flow runs made on commit 59a1b78 with uncommitted changes to the flow settings, copied out of the flow folders and passed with ``POWER_CYCLE_TOP_NETLIST`` and ``POWER_CYCLE_ANGLE_NETLIST``.
+By default it reads the ECO-stage netlists (``6_final.v``) of both levels. Those did not exist yet, so the run below used the synthesis netlists (``1_2_yosys.v``) of ``doa_top`` and ``doa_angle`` of runs angle-h and top-j (commit 59a1b78), copied out of the flow folders and passed with ``POWER_CYCLE_TOP_NETLIST`` and ``POWER_CYCLE_ANGLE_NETLIST``.
 The synthesis netlists have no scan flops and no clock tree. The run on the final netlists is still to be done, and only that run speaks for the signed-off design.
 
 The cells are the kit's RVT Verilog models with a 10 ps clock-to-output on every flop, and the LVT and SLVT cells are renamed copies, as in the memory BIST run. The macros are the models of ``rtl/models``. No SDF is read.

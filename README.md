@@ -6,11 +6,9 @@ Four placed copies of one hardened partition, `doa_angle`, hold the channel vect
 
 ![routed top doa_top with its four partitions](runs/doa_top_route.png)
 
-The design is not signed off.
-The figures in the table below come from the last complete sign-off runs, angle-f for the partition and top-h for the top.
-Since then the RTL of the partition was changed once, for a fault found by the gate simulation: its reset flop now takes `rst_n` on an asynchronous set, so that the partition is in reset at the first edge of a clock that the top ungates during reset.
-The top's own chains now start and end at the flops nearest their scan pins and pass an AND with `test_mode` before their `scan_out` pin, and the ECO stage of both levels repairs on the sign-off constraints of func and scan read on the routed tree (`runs/closure.rst`).
-Both levels were rebuilt with these changes (runs angle-g and top-i). Sign-off of run angle-g's base database failed on setup (-20.1 ps) and slew, and its ECO stage had not finished; run top-i's ECO stage reads setup +4.2 ps and hold +1.7 ps on the sign-off constraints but has not been signed off. Every open item is in `signoff/pending` with its figure.
+The design is not signed off. The partition `doa_angle` passes sign-off (SIGNOFF PASS on run angle-h's ECO database) but misses the 53% routed utilization by 0.1 point. The top `doa_top` of run top-j has not been through sign-off: its ECO stage's own check on the sign-off constraints reads setup +3.3 ps at SS, one port register 0.60 ps short of hold at FF and one pin over the slew limit. Release 1.0 has not been made. Every open item is in `signoff/pending` with its figure.
+
+The figures below come from runs angle-h and top-j, which rebuilt both levels from an empty build folder at commits 59a1b78 (both levels to their routed databases) and cb392a7 (both ECO stages), stage by stage rather than by one `make signoff` (`runs/closure.rst`). Rows that name an older run were not measured again.
 
 ## Targets and results
 
@@ -18,25 +16,28 @@ Figures that involve the fakeram macros rest on their typical-only views and are
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clk_core, partition | 1.1 GHz (0.909 ns) at SS, 0.63 V, 100 C, every mode, SS, TT and FF | setup +3.8 ps, hold +7.2 ps worst over func, scan and mbist at SS, TT, FF | sign-off, angle-f |
-| clk_core, top | as above | setup -45.1 ps (`scan_out[16]`) and -8.0 ps on 18 register endpoints, hold +7.6 ps, worst over func, angle_off, scan and mbist at SS, TT, FF | sign-off, top-h |
-| flat timing | both levels together | setup -27.8 ps, hold +25.7 ps at SS; setup +170.2 ps, hold +6.9 ps at FF, with the port reference then taken over every register (now the top's own, as sign-off does) | `make flat-timing`, top-h |
-| top static drop | at most 2.0% | VDD 1.04%, VDD_ANG 1.14%, VSS 1.26% (maps in `runs/doa_top_ir_*.png`) | sign-off ir, top-h |
-| top power | | 203.5 mW on the dense-scene frame, 189.6 mW of it macros and partitions | sign-off power, top-h |
+| clk_core, partition | 1.1 GHz (0.909 ns) at SS, 0.63 V, 100 C, every mode, SS, TT and FF | setup +4.7 ps, hold +8.2 ps, worst over func, scan and mbist at SS, TT and FF | sign-off, angle-h |
+| clk_core, top | as above | not signed off; the ECO stage's own check reads setup +3.3 ps at SS and hold -0.60 ps at FF on `u_input.beat_data[51]` in func and angle_off (`runs/closure.rst`) | sign-off, top-j |
+| slew, capacitance | within the kit's limits at SS, TT and FF | partition: none over; top: not signed off; the ECO stage's own check reads one pin over the slew limit (`feed_tree_58_4/A`, 0.343 ns), after 59 before it | sign-off, angle-h and top-j |
+| flat timing | both levels together | not run on top-j | `make flat-timing`, angle-h and top-j |
+| top static drop | at most 2.0% | not run on top-j (top-h read VDD 1.04%, VDD_ANG 1.14%, VSS 1.26%) | sign-off ir, top-j |
+| top power | | not run on top-j (top-h read 203.5 mW) | sign-off power, top-j |
 | detection time | at most 768 cycles | 768 (`FIGURE detection_cycles`) | bench `+test=workload` |
-| mutants | 85% of 30 caught, 70% of 20 in control | partition 27 of 30, 19 of 20; top 28 of 30, 17 of 20 | sign-off (bench), angle-f and top-h |
-| coverage | 90% of lines and branches | partition 98.9% lines, 98.1% branches; top 99.5%, 99.2% | sign-off (bench) |
-| partition cells | about 26,000 | 32,372 after synthesis at LANES 4 | sign-off, angle-f |
-| partition utilization | at most 53% routed | 52.6% | `make check-floorplan-routed`, angle-f |
-| partition static drop | at most 0.4% | 0.38% | sign-off ir, angle-f |
-| partition power | | 45.8 mW on the dense-scene frame, macros at the specified figures | sign-off power, angle-f |
-| channels | at most 12 um | 11.976, 12.000, 11.964 um | `make check-channels`, top-h |
-| clamps | every partition output through its clamp before any top cell | 292 of 292 | `make check-domains`, top-h |
-| SLVT share | at most 32% | partition 12.8% routed | `scripts/check_floorplan.tcl`, angle-f |
+| mutants | 85% of 30 caught, 70% of 20 in control | partition 27 of 30, 19 of 20; top 28 of 30, 17 of 20 (top-h; the top's RTL is unchanged since) | sign-off (bench), angle-h and top-j |
+| coverage | 90% of lines and branches | partition 98.9% lines, 98.1% branches (angle-h); top 99.5%, 99.2% (top-h) | sign-off (bench) |
+| partition cells | about 26,000 | 32,269 after synthesis at LANES 4 | sign-off, angle-h |
+| partition utilization | at most 53% routed | 53.1%, over the limit (open) | `make check-floorplan-routed`, angle-h |
+| partition static drop | at most 0.4% | 0.38% | sign-off ir, angle-h |
+| partition power | | 46.2 mW on the dense-scene frame, macros at the specified figures | sign-off power, angle-h |
+| channels | at most 12 um | not run on top-j (top-h: 11.976, 12.000, 11.964 um) | `make check-channels`, top-j |
+| clamps | every partition output through its clamp before any top cell | not run on top-j (top-h: 292 of 292) | `make check-domains`, top-j |
+| SLVT share | at most 32% | partition 14.6%, top not run on top-j, routed | `scripts/check_slvt.py`, angle-h and top-j |
 | cube latency | beat to bank write within 5 cycles | 4 cycles (E0 to E4), held by an RTL assertion | bench |
-| top gate simulation | bench on the synthesis and final netlists from three initial states | final netlist: all 12 tests from all three; synthesis netlist: fails from seed 3 (peak assertion of a partition at 85 ns) | sign-off gatesim, top-h |
-| top DRC, LVS | clean | clean (DRC on 464 of 2320 windows, as the command samples) | sign-off, top-h |
-| scan | every chain shifts | partition: 4 chains of 1188 and 1189 flops; top: all 20 chains (16 through the partitions, 23,226 scan flops) shift clean | `make scan-shift-angle`, angle-f; `make scan-shift-top`, top-h |
+| gate simulation | bench on the synthesis and final netlists from three initial states | partition: passes (sign-off gatesim, angle-h); top: not run on top-j | sign-off gatesim |
+| DRC, LVS | clean | partition: clean (DRC on 73 of 361 windows, as the command samples); top: not run on top-j (top-h clean) | sign-off |
+| scan | every chain shifts | partition: 4 chains, 4,753 scan flops, shift clean; top: not run on top-j | `make scan-shift-angle`, angle-h; `make scan-shift-top`, top-j |
+| memory BIST | all 44 macros pass on the final netlists | not run on top-j (44 of 44 on top-h with angle-f) | `make mbist-sim`, top-j |
+| power cycle | no X from the partitions reaches a top flop | passes on the synthesis netlists of angle-h and top-j, and fails on both negative inputs; not yet run on the final netlists (`runs/power-cycle.rst`) | `make power-cycle` |
 
 ## Lane count
 
@@ -58,14 +59,14 @@ LANES 2 would come nearer the planned 26,000 cells, but it doubles the detection
 | rtl/models | the project's behavioural models of the kit macros |
 | rtl/angle | the partition `doa_angle` |
 | rtl/top | the top `doa_top` |
-| tb | the self-checking testbench `doa_tb` and the four-state reset bench |
+| tb | the self-checking testbench `doa_tb`, the four-state reset bench, and the memory BIST and power-cycle benches of the final netlists |
 | model | the bit-accurate reference model and the generator of the bench cases |
 | tests/cases | generated bench cases, and inputs for the negative tests of the project's own checks |
 | constraints | SDC per level and mode, and the flow's own SDC of the top |
 | flow | the Tcl flow library and the per-block setup, floorplan, pin and grid scripts |
 | upf | power intent of `doa_top` |
 | scripts | the project's own checks and the picture and IR map scripts |
-| mk | make rules of the own checks, the ECO stages, flat timing, the memory BIST simulation of the final netlists (`make mbist-sim`) and the hand-off views (`make views`) |
+| mk | make rules of the own checks, the ECO stages, flat timing, the memory BIST and power-cycle simulations of the final netlists (`make mbist-sim`, `make power-cycle`) and the hand-off views (`make views`) |
 | signoff | sign-off configurations, locked limits and the pending list |
 | doc | specification, interface, floorplan and clocking, integration notes, design review |
 | runs | run table and records |
@@ -73,7 +74,7 @@ LANES 2 would come nearer the planned 26,000 cells, but it doubles the detection
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, together with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3 with numpy.
-Where the command does not measure a target, the project's own scripts do, each with a negative input that it must reject: the scan shift simulation (`scripts/scan_shift.py`), the power-domain check (`scripts/check_domains.py`), the channel check (`scripts/check_channels.tcl`), flat timing across both levels (`scripts/flat_timing.tcl`), the four-state reset check of both levels (`scripts/xprop_check.sh`), the SLVT share (`scripts/check_slvt.py`) and the floorplan check (`scripts/check_floorplan.tcl`).
+Where the command does not measure a target, the project's own scripts do, each with a negative input that it must reject: the scan shift simulation (`scripts/scan_shift.py`), the power-domain check (`scripts/check_domains.py`), the channel check (`scripts/check_channels.tcl`), flat timing across both levels (`scripts/flat_timing.tcl`), the four-state reset check of both levels (`scripts/xprop_check.sh`), the SLVT share (`scripts/check_slvt.py`), the floorplan check (`scripts/check_floorplan.tcl`), the memory BIST simulation of the final netlists (`tb/mbist_tb.sv`) and the power-cycle simulation of the final netlists (`tb/power_cycle_tb.sv`).
 
 ## Use
 
@@ -84,4 +85,4 @@ The test command, which CI runs from a clean checkout, is
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the model's self-tests and case check, the four-state reset check and the SLVT check with their negative inputs, the partition flow through placement with its constraint and supply checks, `signoff run --early` on both levels, and the floorplan check with its negative inputs.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each and the own checks on the final databases. It takes several hours and runs outside CI.
-The stages can also be run one by one (`make final-angle`, `make abstract-angle`, `make final-top`, `make eco-top`); each stage reruns when the content of its inputs changes. The top is signed off on the database of its ECO stage (`make eco-top`), which repairs the routed top's last timing and slew misses and routes it afresh. `make cases` regenerates the bench cases, and `make pictures` the layout pictures in runs/.
+The stages can also be run one by one (`make final-angle`, `make abstract-angle`, `make final-top`, `make eco-top`); each stage reruns when the content of its inputs changes. Both levels are signed off on the databases of their ECO stages (`make eco-angle`, `make eco-top`), which repair the routed databases on the sign-off constraints and route them afresh. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the figures. `make views` writes the hand-off views from the ECO stages' databases into build/views. `make cases` regenerates the bench cases, and `make pictures` the layout pictures in runs/.
