@@ -104,4 +104,9 @@ The hold miss is on the port register ``u_input.beat_data[51]`` (-0.60 ps at FF,
 The slew miss is ``feed_tree_58_4/A`` (0.343 ns), on a feed that the channel feed step adds after the repair, so no design repair has read it.
 Both point to a second repair round on the ECO stage's own routed database, with design repair after the feeds; that round has not been run.
 
-Not run in this round by the time of this record: sign-off of run top-j, the power-cycle simulation on the final netlists, the hand-off views, and one ``make signoff`` from a clean checkout.
+A sign-off run of top-j was started after its ECO stage. Before it ended, its lvs check had failed because the top's GDS merges the partition's base GDS while sign-off compares the partition of its ECO stage (``signoff/pending``).
+On the same database ``make mbist-sim`` passed (44 of 44 macros, and 43 of 44 with the stuck bit in ``u_angle2.u_bank5``) and the SLVT share of the top's final netlist is 4.21%.
+``make flat-timing`` on both ECO databases read setup +3.5 ps and hold +21.4 ps at SS, setup +195.1 ps and hold +0.2 ps at FF, once ``scripts/flat_timing.tcl`` kept the kit's ``all_registers`` in the sta namespace (moved out of it, the command lost its helpers and the script stopped).
+``make pictures`` failed on the run name, because the picture's font has no letter J.
+
+Not run in this round by the time of this record: sign-off of run top-j to its end, scan shift, domains and channels on top-j, the power-cycle simulation on the final netlists, the hand-off views, and one ``make signoff`` from a clean checkout.

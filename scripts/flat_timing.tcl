@@ -90,10 +90,14 @@ proc read_parasitics {} {
 # from the mean clock arrival of the top's own registers. Flat, the copies'
 # 19,000 registers moved that reference 20 ps later at SS (run top-h), so they
 # are left out of the registers that the SDC measures.
-rename ::sta::all_registers ::flat_all_registers
+# The kit's command stays in the sta namespace, whose helpers it calls, and the
+# global name is pointed at the filter while the SDC is read.
+rename ::sta::all_registers ::sta::flat_kit_all_registers
+catch {rename ::all_registers {}}
+interp alias {} ::all_registers {} ::sta::all_registers
 proc ::sta::all_registers {args} {
     set kept {}
-    foreach object [::flat_all_registers {*}$args] {
+    foreach object [::sta::flat_kit_all_registers {*}$args] {
         set name [sta::get_full_name $object]
         set inside 0
         foreach instance $::instances {
@@ -113,7 +117,7 @@ set ::clock_tree_built 1
 source $sdc
 read_parasitics
 rename ::sta::all_registers {}
-rename ::flat_all_registers ::sta::all_registers
+rename ::sta::flat_kit_all_registers ::sta::all_registers
 set_propagated_clock [all_clocks]
 
 # annotation

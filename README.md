@@ -19,7 +19,7 @@ Figures that involve the fakeram macros rest on their typical-only views and are
 | clk_core, partition | 1.1 GHz (0.909 ns) at SS, 0.63 V, 100 C, every mode, SS, TT and FF | setup +4.7 ps, hold +8.2 ps, worst over func, scan and mbist at SS, TT and FF | sign-off, angle-h |
 | clk_core, top | as above | not signed off; the ECO stage's own check reads setup +3.3 ps at SS and hold -0.60 ps at FF on `u_input.beat_data[51]` in func and angle_off (`runs/closure.rst`) | sign-off, top-j |
 | slew, capacitance | within the kit's limits at SS, TT and FF | partition: none over; top: not signed off; the ECO stage's own check reads one pin over the slew limit (`feed_tree_58_4/A`, 0.343 ns), after 59 before it | sign-off, angle-h and top-j |
-| flat timing | both levels together | not run on top-j | `make flat-timing`, angle-h and top-j |
+| flat timing | both levels together | setup +3.5 ps, hold +21.4 ps at SS; setup +195.1 ps, hold +0.2 ps at FF | `make flat-timing`, angle-h and top-j |
 | top static drop | at most 2.0% | not run on top-j (top-h read VDD 1.04%, VDD_ANG 1.14%, VSS 1.26%) | sign-off ir, top-j |
 | top power | | not run on top-j (top-h read 203.5 mW) | sign-off power, top-j |
 | detection time | at most 768 cycles | 768 (`FIGURE detection_cycles`) | bench `+test=workload` |
@@ -31,12 +31,12 @@ Figures that involve the fakeram macros rest on their typical-only views and are
 | partition power | | 46.2 mW on the dense-scene frame, macros at the specified figures | sign-off power, angle-h |
 | channels | at most 12 um | not run on top-j (top-h: 11.976, 12.000, 11.964 um) | `make check-channels`, top-j |
 | clamps | every partition output through its clamp before any top cell | not run on top-j (top-h: 292 of 292) | `make check-domains`, top-j |
-| SLVT share | at most 32% | partition 14.6%, top not run on top-j, routed | `scripts/check_slvt.py`, angle-h and top-j |
+| SLVT share | at most 32% | partition 14.6%, top 4.2%, routed | `scripts/check_slvt.py`, angle-h and top-j |
 | cube latency | beat to bank write within 5 cycles | 4 cycles (E0 to E4), held by an RTL assertion | bench |
 | gate simulation | bench on the synthesis and final netlists from three initial states | partition: passes (sign-off gatesim, angle-h); top: not run on top-j | sign-off gatesim |
-| DRC, LVS | clean | partition: clean (DRC on 73 of 361 windows, as the command samples); top: not run on top-j (top-h clean) | sign-off |
+| DRC, LVS | clean | partition: clean (DRC on 73 of 361 windows, as the command samples); top: LVS fails on top-j, whose GDS holds the partition's base layout (open) | sign-off |
 | scan | every chain shifts | partition: 4 chains, 4,753 scan flops, shift clean; top: not run on top-j | `make scan-shift-angle`, angle-h; `make scan-shift-top`, top-j |
-| memory BIST | all 44 macros pass on the final netlists | not run on top-j (44 of 44 on top-h with angle-f) | `make mbist-sim`, top-j |
+| memory BIST | all 44 macros pass on the final netlists | 44 of 44, and 43 of 44 with a stuck bit planted in `u_angle2.u_bank5` | `make mbist-sim`, top-j with angle-h |
 | power cycle | no X from the partitions reaches a top flop | passes on the synthesis netlists of angle-h and top-j, and fails on both negative inputs; not yet run on the final netlists (`runs/power-cycle.rst`) | `make power-cycle` |
 
 ## Lane count
