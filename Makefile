@@ -96,7 +96,7 @@ $(angle_work)/final.done: $(angle_work)/final.hash $(angle_work)/route.done $(ca
 $(angle_work)/abstract.hash: $(angle_work)/final.hash FORCE
 	@{ cat $<; cat flow/lib/abstract.tcl; } | $(update_stamp)
 
-$(angle_work)/abstract.done: $(angle_work)/abstract.hash $(angle_work)/final.done $(angle_vars) $(call rebuild_if_missing,$(angle_results)/doa_angle_fast.lib)
+$(angle_work)/abstract.done: $(angle_work)/abstract.hash $(angle_work)/final.done $(call rebuild_if_missing,$(angle_results)/doa_angle_fast.lib) | $(angle_vars)
 	for corner in slow fast typical; do \
 	    FLOW_VARS=$(angle_vars) VIEW_SOURCE=6_final VIEW_CORNER=$$corner \
 	        $(OPENROAD) flow/lib/abstract.tcl > $(angle_logs)/abstract_$$corner.log; \
@@ -106,7 +106,7 @@ $(angle_work)/abstract.done: $(angle_work)/abstract.hash $(angle_work)/final.don
 # The partition's ECO stage keeps its pins and outline, so the top is built on
 # the base views and signed off on those of the ECO stage, written the same way
 # from the flow's constraints of the base variant.
-$(angle_work)/abstract_eco.done: $(angle_work)/abstract.hash $(angle_work)/eco.done $(angle_vars) $(call rebuild_if_missing,$(angle_signoff)/doa_angle_fast.lib)
+$(angle_work)/abstract_eco.done: $(angle_work)/abstract.hash $(angle_work)/eco.done $(call rebuild_if_missing,$(angle_signoff)/doa_angle_fast.lib) | $(angle_vars)
 	for corner in slow fast typical; do \
 	    FLOW_VARS=$(angle_vars) VIEW_RESULTS=$(angle_signoff) VIEW_SOURCE=6_final VIEW_SDC=$(angle_results)/6_final.sdc \
 	        VIEW_CORNER=$$corner VIEW_OUT=$(angle_signoff) \
@@ -290,6 +290,6 @@ signoff: $(angle_work)/abstract_eco.done $(top_signoff_done) macro-libs
 	python3 scripts/check_slvt.py $(top_signoff)/6_final.v || status=1; \
 	exit $$status
 
-check-floorplan-routed: $(angle_work)/final.done $(angle_vars)
+check-floorplan-routed: $(angle_work)/eco.done $(angle_vars)
 	CHECK_ODB=$(angle_signoff)/6_final.odb CHECK_VARS=$(angle_vars) \
 	    $(OPENROAD) scripts/check_floorplan.tcl

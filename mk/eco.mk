@@ -31,7 +31,7 @@ angle_eco_sdc = constraints/doa_angle/func.sdc constraints/doa_angle/scan.sdc
 $(angle_work)/eco.hash: $(angle_work)/final.hash FORCE
 	@{ cat $<; $(call section,$(angle_config),eco); cat flow/lib/eco.tcl flow/doa_angle/eco_pre_repair.tcl; } | $(update_stamp)
 
-$(angle_work)/eco.done: $(angle_work)/eco.hash $(angle_work)/final.done $(angle_vars) $(call rebuild_if_missing,$(angle_eco)/6_final.gds)
+$(angle_work)/eco.done: $(angle_work)/eco.hash $(angle_work)/final.done $(call rebuild_if_missing,$(angle_eco)/6_final.gds) | $(angle_vars)
 	$(call eco_negative,$(angle_vars),$(angle_results),$(angle_eco)/negative)
 	mkdir -p $(angle_eco_logs)
 	$(call eco,$(angle_vars),$(angle_results),$(angle_eco),$(angle_eco_sdc)) > $(angle_eco_logs)/6_0_eco.log
@@ -43,13 +43,21 @@ top_eco = $(top_work)/results/asap7/doa_top/eco
 top_eco_logs = $(top_work)/logs/asap7/doa_top/eco
 top_eco_sdc = constraints/doa_top/func.sdc constraints/doa_top/angle_off.sdc constraints/doa_top/scan.sdc
 
-$(top_work)/eco.hash: $(top_work)/final.hash FORCE
-	@{ cat $<; $(call section,$(top_config),eco); cat flow/lib/eco.tcl flow/doa_top/{eco_pre_repair,eco_post_repair,channel_feeds}.tcl; } | $(update_stamp)
+# The top's ECO stage reads the views and GDS of the partition's ECO stage
+# (FLOW_VARIANT eco in the top's config.mk), so it follows that stage.
+top_eco_vars = $(top_work)/objects/asap7/doa_top/eco/vars.tcl
 
-$(top_work)/eco.done: $(top_work)/eco.hash $(top_work)/final.done $(top_vars) $(call rebuild_if_missing,$(top_eco)/6_final.gds)
-	$(call eco_negative,$(top_vars),$(top_results),$(top_eco)/negative)
+$(top_eco_vars): $(top_config)
+	$(top) FLOW_VARIANT=eco vars PRESERVE_PATHS=1 >/dev/null
+
+$(top_work)/eco.hash: $(top_work)/final.hash $(angle_work)/eco.hash $(angle_work)/abstract.hash FORCE
+	@{ cat $(filter-out FORCE,$^); $(call section,$(top_config),eco); \
+	   cat flow/lib/eco.tcl flow/doa_top/{eco_pre_repair,eco_post_repair,channel_feeds}.tcl; } | $(update_stamp)
+
+$(top_work)/eco.done: $(top_work)/eco.hash $(top_work)/final.done $(angle_work)/abstract_eco.done $(call rebuild_if_missing,$(top_eco)/6_final.gds) | $(top_eco_vars)
+	$(call eco_negative,$(top_eco_vars),$(top_results),$(top_eco)/negative)
 	mkdir -p $(top_eco_logs)
-	$(call eco,$(top_vars),$(top_results),$(top_eco),$(top_eco_sdc)) > $(top_eco_logs)/6_0_eco.log
+	$(call eco,$(top_eco_vars),$(top_results),$(top_eco),$(top_eco_sdc)) > $(top_eco_logs)/6_0_eco.log
 	$(top) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
 

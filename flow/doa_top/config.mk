@@ -144,8 +144,28 @@ export ECO_REROUTE_ALL = 1
 export ECO_REPAIR_STEPS = {constraints/doa_top/func.sdc {design setup hold}} {constraints/doa_top/scan.sdc {hold}} {constraints/doa_top/func.sdc {setup design}}
 # Routed again from scratch, the channel nets of run top-h gained 20 to 43% of
 # wire capacitance over the extraction that the repair had read, and five
-# ended over the slew limit, so the repair keeps 35% of the slew limit.
-export ECO_SLEW_MARGIN = 35
+# ended over the slew limit, so the repair kept 35% of the slew limit. In a
+# trial ECO stage on top-j's database with the clock nets kept, one net along
+# the horizontal channel (place6370, BUFx3 to det_mask[5] of u_angle2 and
+# u_angle3, 218 um) ended at 0.358 ns at SS, where the placement estimate reads
+# 0.222 ns, so the repair keeps 50%.
+export ECO_SLEW_MARGIN = 50
 # The sign-off SDCs hold these ports by case analysis, which design repair
 # would otherwise read as a reason to leave their trees alone (flow/lib/eco.tcl).
 export ECO_DESIGN_FREE_PORTS = test_mode scan_en scan_in*
+# The cube input's port registers have the least hold of the whole design in
+# flat timing (run top-j: +0.2 ps at FF on u_input.beat_data[51], whose leaf
+# clock net the ECO stage had routed 8.7 ps slower), so hold keeps 10 ps here.
+export ECO_HOLD_MARGIN = 10
+# In the same trial the repair ended at +8.5 ps of setup at SS on its estimate,
+# and the new routes took 8.1 ps of it (u_input.row_count[7] at +0.39 ps), so
+# setup keeps 12 ps.
+export ECO_SETUP_MARGIN = 12
+# The top is placed and routed on the partition's base views, and its ECO stage
+# (FLOW_VARIANT eco) repairs, reports and merges its GDS on those of the
+# partition's ECO stage, on which the partition is signed off. Run top-j merged
+# the base GDS into its ECO stage's GDS, and sign-off's lvs then found the
+# partition's cell differing from the database.
+ifeq ($(FLOW_VARIANT),eco)
+export ANGLE_RESULTS = build/flow/doa_angle/results/asap7/doa_angle/eco
+endif

@@ -74,23 +74,40 @@ proc check_timing {odb sdc state label} {
     set ::env(ECO_CHECK_SDC) $sdc
     set ::env(ECO_CHECK_SPEF) $out/eco_$state.spef
     set ::env(ECO_CHECK_RESULT) $out/eco_$label.figures
-    # The check of the source is kept while it is newer than the source's
-    # database, since it reads the same layout and constraints.
+    # The check of the source is kept while the content of its database, its
+    # constraints and every library that it reads is unchanged (the key file
+    # beside it holds their hashes): the top's views of the partition change
+    # with the partition's ECO stage while the top's database does not.
+    set inputs [list $odb $sdc]
+    foreach corner $::env(CORNERS) {
+        lappend inputs {*}$::env([string toupper $corner]_LIB_FILES)
+    }
+    set key [exec sha256sum {*}$inputs]
+    set key_file $::env(ECO_CHECK_RESULT).key
+    set stored ""
+    if {[file exists $key_file]} {
+        set stream [open $key_file]
+        set stored [read $stream]
+        close $stream
+    }
     if {$state eq "before" && [file exists $::env(ECO_CHECK_RESULT)] && [file exists $::env(ECO_CHECK_SPEF)]
-        && [file mtime $::env(ECO_CHECK_RESULT)] > [file mtime $odb] && [file mtime $::env(ECO_CHECK_RESULT)] > [file mtime $sdc]} {
+        && $stored eq $key} {
         set result [open $::env(ECO_CHECK_RESULT)]
         set figures [read $result]
         close $result
         puts "eco: $label (kept): $figures"
         return $figures
     }
-    file delete $::env(ECO_CHECK_RESULT)
+    file delete $::env(ECO_CHECK_RESULT) $key_file
     set log $out/eco_$label.log
     exec openroad -no_init -threads [ord::thread_count] -exit $script >& $log
     unset ::env(ECO_CHECK_ODB)
     set result [open $::env(ECO_CHECK_RESULT)]
     set figures [read $result]
     close $result
+    set stream [open $key_file w]
+    puts -nonewline $stream $key
+    close $stream
     puts "eco: $label: $figures"
     return $figures
 }
@@ -230,8 +247,13 @@ if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""}
 }
 
 # repair
-# Hold keeps 8 ps, because sign-off reads hold inside the partition 4 to 6 ps
-# worse once it is timed flat with the top.
+# Hold keeps 8 ps by default, because sign-off reads hold inside the partition
+# 4 to 6 ps worse once it is timed flat with the top. A level may ask for more
+# (ECO_HOLD_MARGIN).
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
+# Setup keeps 5 ps by default (ECO_SETUP_MARGIN).
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+puts "eco: hold margin $hold_margin ps, setup margin $setup_margin ps"
 set first 1
 foreach step $steps {
     lassign $step sdc actions
@@ -244,8 +266,8 @@ foreach step $steps {
             design {
                 repair_design_free $sdc
             }
-            hold {repair_timing -hold -hold_margin 8 -verbose}
-            setup {repair_timing -setup -setup_margin 5 -verbose}
+            hold {repair_timing -hold -hold_margin $hold_margin -verbose}
+            setup {repair_timing -setup -setup_margin $setup_margin -verbose}
             default {error "eco: unknown repair step $action"}
         }
     }
@@ -312,15 +334,27 @@ global_route -end_incremental {*}$grt_args
 # without an access point, on a net that the repair had not touched). Removed
 # before the incremental global route instead, every net was global-routed
 # again one by one, which had not ended after 20 minutes.
+#
+# The clock nets keep their wires unless the ECO touched them (those were
+# removed above). In run top-j they were routed afresh too: the leaf net to
+# u_input.beat_data[51] grew from 19.6 to 25.8 ps of wire delay at FF, the
+# register was clocked 8.7 ps later, and its hold went from +8.1 to -0.6 ps
+# (the ECO stage's own check and flat timing both read that register worst).
 if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
     set cleared 0
+    set kept 0
     foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
         }
+        if {[$net getSigType] eq "CLOCK"} {
+            incr kept
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
     }
-    puts "eco: wires of all $cleared remaining nets removed"
+    puts "eco: wires of all $cleared remaining signal nets removed, $kept clock nets kept"
 }
 set route_args [list -output_drc $out/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
