@@ -105,9 +105,11 @@ views-angle: views-negative $(views_work)/netlist.tcl $(views_work)/mode.tcl
 
 # The ECO stage writes its constraints as 6_1_fill.sdc, which holds the last
 # functional SDC of its repair. The timing models are written from the flow's
-# constraints of the base variant, as the partition's views are.
-views-top: views-negative $(views_work)/netlist.tcl $(views_work)/mode.tcl
-	$(call write_views,doa_top,$(VIEWS_TOP_RESULTS),$(top_vars),$(top_results)/6_final.sdc,$(views_top_modes),upf/doa_top.upf,$(VIEWS_DIR))
+# constraints of the base variant, as the partition's views are, with the flow
+# variables of the ECO stage, whose partition views are those of the
+# partition's ECO stage.
+views-top: views-negative $(views_work)/netlist.tcl $(views_work)/mode.tcl | $(top_eco_vars)
+	$(call write_views,doa_top,$(VIEWS_TOP_RESULTS),$(top_eco_vars),$(top_results)/6_final.sdc,$(views_top_modes),upf/doa_top.upf,$(VIEWS_DIR))
 
 # The negative input is a partition database folder that does not exist.
 views-negative: $(views_work)/netlist.tcl $(views_work)/mode.tcl

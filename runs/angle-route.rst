@@ -143,3 +143,5 @@ Two changes are proposed for the next partition run:
 - ``stitch_scan_chains`` (``flow/lib/scan.tcl``) orders the flops of a band by leaf buffer, then along the band, and is called again after the tree to restitch the ``SI`` pins before the repair. Had every hop behaved like a same-leaf hop, 1,984 hops instead of 2,443 would have needed repair at the 20 ps margin (about 650 buffers fewer), and with the 10 ps margin above nearly none.
 
 Whether 10 ps is enough for the routed shift paths was not checked. The 20 ps margin was set from the functional paths, where routing took up to 19 ps of hold, and a shift hop between neighbours has almost no wire. The scan mode's hold at sign-off on the next run will tell.
+
+Neither proposal was taken up, because both rebuild the partition from its clock tree. The area was recovered in the ECO stage instead (run angle-i, ``closure.rst``): each hold buffer that drives only SI pins comes out where its hop keeps 15 ps of hold at FF without it, in func and in scan. On angle-h's base that took out 1,309 of 4,150 hold buffers, the stage's hold repair on the scan constraints then found no violation, and sign-off read hold +7.8 ps at FF with 52.86% utilization.

@@ -110,3 +110,50 @@ On the same database ``make mbist-sim`` passed (44 of 44 macros, and 43 of 44 wi
 ``make pictures`` failed on the run name, because the picture's font has no letter J.
 
 Not run in this round by the time of this record: sign-off of run top-j to its end, scan shift, domains and channels on top-j, the power-cycle simulation on the final netlists, the hand-off views, and one ``make signoff`` from a clean checkout.
+
+Third round: runs angle-i and top-k
+-----------------------------------
+
+Both are ECO stages only: angle-i repeats the partition's ECO stage on angle-h's base database, and top-k the top's on top-j's, each with the fixes below.
+The base databases, and so the flow's stamps up to each level's final stage, are those of angle-h and top-j.
+
+Clock nets routed afresh by the ECO stage.
+Flat timing and the top's ECO check both read top-j's least hold on the cube input's port registers, worst ``u_input.beat_data[51]``.
+Its path read in a scratch session at FF on the func constraints, before and after top-j's ECO stage: the data arrived 1.0 ps later after it (363.10 against 362.07 ps), but the register's clock 8.7 ps later (349.29 against 340.61 ps), because the leaf net from ``clkbuf_5_23_0_clk_core_regs`` to ``clkbuf_leaf_312_clk_core_regs`` had been routed again (19.6 ps of wire delay before, 25.8 after, its slew 65 to 81 ps).
+The ECO stage removed the wires of every net, clock nets included, to escape DRT-1231.
+It now keeps the wires of the clock nets that it has not touched (465 of them at the top, 552 clock nets in the partition).
+
+The partition's GDS in the top's ECO stage.
+The top's ECO stage is now a flow variant of its own (``FLOW_VARIANT=eco``) whose partition views, LEF and GDS are those of the partition's ECO stage, so its repair, its final report and its merged GDS read the partition that sign-off compares; the stage now follows the partition's ECO stage in make.
+The ECO's check of the source database is kept only while the hashes of that database, its constraints and every library that it reads are unchanged, since the top's database stays the same while the partition's views change.
+
+The slew miss ``feed_tree_58_4/A``.
+It is not a feed of the ECO stage, as first read (that step fed no net in top-j), but one of the feeds made after the clock tree, ``feed_tree_58``, whose first repeater drives 180 um to the fourth since the flow's repair took the two between it out.
+The ECO's design repair read the net on top-j's routed extraction; the ECO's new route of that wire was much longer.
+
+The port registers' hold margin.
+The top's ECO stage now keeps 10 ps of hold (``ECO_HOLD_MARGIN``), against 8 before.
+
+Partition utilization.
+The routed floorplan check read 53.1% on angle-h. Of its 4,150 hold buffers (BUFx2, 303 um2), 2,262 drive only the SI pins of chain flops.
+The partition's ECO stage now takes out each of those whose SI pins would keep 15 ps of hold or more at FF without it, in both func and scan (8 ps of hold uncertainty in each), before its repairs; the scan step's hold repair then restores any hop under its 8 ps margin.
+On angle-h's base database it took out 1,309 of them.
+The first attempt, with ``remove_buffers``, stopped the stage with GRT-0703 (no route segment at a pin position) while the incremental global route merged the two nets' routes, so the stage now moves the SI pins to the buffer's input net and deletes the buffer and its output net in the database.
+
+Partition ECO stage of run angle-i (7 threads), its own check on the sign-off SDCs (SS setup, FF hold, pins over 0.32 ns at SS).
+The stage's log was overwritten by a restart of the stage that was stopped at once; the figures below come from its check files, and the counts of its steps from the log as it was read during the run.
+After the 1,309 buffers came out, the pre-repair again made 13 flops SLVT and delayed the clocks of 5 lane endpoints, design repair found 94 slew violations and inserted 111 buffers in 90 nets, and hold repair on func inserted 11 hold buffers for 9 endpoints; hold repair on scan found no violation:
+
+====== ============ ============ =========== =========== ====== ======
+mode   setup before setup after  hold before hold after  slew   slew
+                                                         before after
+====== ============ ============ =========== =========== ====== ======
+func   -20.09 ps    +4.31 ps     +5.69 ps    +8.19 ps    17     0
+scan   met          met          +5.69 ps    +8.19 ps    17     0
+====== ============ ============ =========== =========== ====== ======
+
+Run angle-i's ECO database passed sign-off (``signoff run signoff/doa_angle.toml --record``, 7 threads, 28 passed): setup +4.3 ps at SS, hold +7.8 ps at FF, drop 0.38% on VDD, power 46.2 mW on the dense-scene frame, utilization 52.86%, 27 of 30 mutants and 19 of 20 in control caught, 98.9% of lines and 98.1% of branches.
+Its final netlist holds 2,842 hold buffers, against 4,150 in angle-h's.
+The routed floorplan check (``make check-floorplan-routed``) reads 52.9% utilization of the 32,979 um2 core and passes.
+The power and drop rest on the fakeram macros' typical-only views and specified figures, so they are estimates.
+``make scan-shift-angle`` shifted all four chains of angle-i clean (4,753 scan flops; 442, 973, 414 and 381 buffers on the chains, against 660, 1,228, 741 and 812 on angle-f) and rejected both of its negative inputs, and the SLVT share of its final netlist is 15.1% (``scripts/check_slvt.py``).

@@ -2,18 +2,18 @@ name,figure,value
 doa_angle,bench_detection_cycles,768
 doa_angle,bench_workload_end_ns,44658.3
 doa_angle,bench_workload_start_ns,23758.2
-doa_angle,cell_area_um2,5533.24
+doa_angle,cell_area_um2,5437.89
 doa_angle,core_area_um2,32979.3
 doa_angle,die_area_um2,33764.5
 doa_angle,excepted_endpoints,0
 doa_angle,exceptions,4
-doa_angle,hold_slack_ns,0.00822
+doa_angle,hold_slack_ns,0.007771
 doa_angle,period_ns,0.909
-doa_angle,power_mw,46.2441
-doa_angle,setup_slack_ns,0.004715
+doa_angle,power_mw,46.1616
+doa_angle,setup_slack_ns,0.004311
 doa_angle,synth_cells,32269
 doa_angle,timed_endpoints,32418
-doa_angle,wire_length_um,263964
+doa_angle,wire_length_um,262537
 doa_top,bench_detection_cycles,768
 doa_top,bench_workload_end_ns,44658.3
 doa_top,bench_workload_start_ns,23758.2
