@@ -157,3 +157,13 @@ Its final netlist holds 2,842 hold buffers, against 4,150 in angle-h's.
 The routed floorplan check (``make check-floorplan-routed``) reads 52.9% utilization of the 32,979 um2 core and passes.
 The power and drop rest on the fakeram macros' typical-only views and specified figures, so they are estimates.
 ``make scan-shift-angle`` shifted all four chains of angle-i clean (4,753 scan flops; 442, 973, 414 and 381 buffers on the chains, against 660, 1,228, 741 and 812 on angle-f) and rejected both of its negative inputs, and the SLVT share of its final netlist is 15.1% (``scripts/check_slvt.py``).
+
+A trial of the top's ECO stage before angle-i was ready (top-j's base, angle-h's ECO views, 8 threads, clock nets kept, hold margin 10 ps, setup margin 5 ps, slew margin 35%) ended at setup +0.39 ps at SS (``u_input.row_count[7]``; the repair had left +8.5 ps on its estimate), hold +6.61 ps at FF and one pin over the slew limit, ``place6370/Y`` at 0.358 ns (a BUFx3 driving ``det_mask[5]`` of ``u_angle2`` and ``u_angle3`` 218 um along the horizontal channel, 0.222 ns on the placement estimate).
+The hold of the port registers held with the clock nets kept (the worst, ``u_input.beat_data[66]``, at +6.61 ps), so the top's ECO stage took a setup margin of 12 ps and a slew margin of 50% for the next run.
+
+Run top-k (8 threads) did not work.
+With 50% of the slew limit kept, its first design repair found 897 violations and inserted 1,068 buffers in 621 nets (254 in 230 nets at 35%), and 1,848 cells were new, resized or moved.
+The incremental global route then spent about 40 minutes in FastRoute's maze routing (read from a stack sample of the running process: ``mazeRouteMSMD`` under ``GlobalRouter::updateDirtyRoutes``), and detailed routing ended clean, but the new routes detoured along the horizontal channel.
+Its own check after the stage read setup -1,862 ps at SS (``link[0].u_link.cw_data[115]``), 311 setup endpoints, 123 slew pins and 67 capacitance pins; the worst net, ``net6894`` from ``place6896`` to two NAND2 gates 123 um away, carried 146 fF of wire and 4.8 ns of slew at SS.
+The stage's before-and-after table (func): setup -36.44 to -1,862.39 ps, hold at FF +3.77 to +2.71 ps, slew pins 57 to 123.
+The slew margin went back to 35% (``flow/doa_top/config.mk`` says why), and run top-l repeats the stage with the other fixes, with 14 threads.

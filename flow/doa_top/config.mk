@@ -148,8 +148,12 @@ export ECO_REPAIR_STEPS = {constraints/doa_top/func.sdc {design setup hold}} {co
 # trial ECO stage on top-j's database with the clock nets kept, one net along
 # the horizontal channel (place6370, BUFx3 to det_mask[5] of u_angle2 and
 # u_angle3, 218 um) ended at 0.358 ns at SS, where the placement estimate reads
-# 0.222 ns, so the repair keeps 50%.
-export ECO_SLEW_MARGIN = 50
+# 0.222 ns. Run top-k then kept 50%: its design repair inserted 1,068 buffers
+# in 621 nets (254 in 230 at 35%), the incremental global route spent 40
+# minutes in maze routing, and the new routes detoured along the horizontal
+# channel (net6894: 123 um apart, 146 fF of wire, 4.8 ns of slew at SS), which
+# left setup at -1,862 ps. The repair keeps 35% again.
+export ECO_SLEW_MARGIN = 35
 # The sign-off SDCs hold these ports by case analysis, which design repair
 # would otherwise read as a reason to leave their trees alone (flow/lib/eco.tcl).
 export ECO_DESIGN_FREE_PORTS = test_mode scan_en scan_in*
