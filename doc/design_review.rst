@@ -52,7 +52,7 @@ Results
 -------
 
 The bench runs pass in ``make test`` (``signoff run --only lock,design,bench,mutants,coverage`` on both levels), last run at commit 59a1b78.
-The runs named below are those of the last rebuild of both levels, angle-h and top-j.
+The runs named below are those of the last rebuild of both levels, angle-h and top-j, and of the ECO stages run again on them, angle-i and top-l.
 
 ==== =================================================================================================
 id   result
@@ -64,10 +64,10 @@ R4   ``+test=power`` and ``+test=tables`` pass; the power-cycle simulation passe
 R5   ``+test=tables`` and ``+test=regport`` pass
 R6   ``+test=frames`` and ``+test=power`` pass
 R7   ``+test=core_reset`` and both ``+test=resets_random`` runs pass
-R8   four-state check passes at both levels; scan shift passes through the partition's 4 chains (angle-h) and has not been run on top-j
-R9   sign-off timing of angle-h passes in every mode; that of top-j has not been run (``runs/closure.rst``)
-R10  ``make check-floorplan-routed`` reads 53.1% on angle-h, over the 53% limit (open, ``signoff/pending``)
-R11  sign-off power of angle-h: 46.2 mW on the dense-scene frame; the top's power and drop were not run on top-j
+R8   four-state check passes at both levels; scan shift passes through the partition's 4 chains (angle-i); on top-l see ``runs/closure.rst``
+R9   sign-off timing of angle-i passes in every mode; top-l's ECO stage reads setup +15.9 ps and hold +0.7 ps on the sign-off SDCs, its sign-off had not finished (``runs/closure.rst``)
+R10  ``make check-floorplan-routed`` reads 52.9% on angle-i and passes
+R11  sign-off power of angle-i: 46.2 mW on the dense-scene frame (estimate); the top's power and drop were not run on top-l when this was written
 S1   ``+test=power`` passes
 S2   ``+test=backpressure`` passes
 S3   ``+test=workload`` passes, and the model's self-tests with equal elevation powers pass

@@ -24,9 +24,11 @@ top-h     doa_top    ECO, sign-off    -45.1      -0.085     +7.6         0      
 angle-h   doa_angle  ECO, sign-off    +4.7       0          +8.2         0         0          not read       32,269 synth
 top-j     doa_top    ECO, own check   +3.3       0          -0.6         0         0          not read       not read
 angle-i   doa_angle  ECO, sign-off    +4.3       0          +7.8         0         0          17,306 placed  39,896 placed
+top-k     doa_top    ECO, own check   -1,862.4   -326.3     +2.7         not read  0          not read       failed: detours
+top-l     doa_top    ECO, own check   +15.9      0          +0.7         0         0          not read       not read
 ========= ========== ================ ========== ========== ============ ========= ========== ============== ===================
 
-top-g's figures are the flow's final report (flow SDC); top-h's and angle-h's are the sign-off command's on the ECO stage's database; top-j's are the ECO stage's own check on the sign-off SDCs, since sign-off has not run on it. angle-g and top-i, which had the same base databases as angle-h and top-j, are described in ``closure.rst``, and so are angle-i and top-k, the ECO stages that were run again on the base databases of angle-h and top-j. angle-i's area is the sign-off command's cell and macro area (52.86% of the core).
+top-g's figures are the flow's final report (flow SDC); top-h's and angle-h's are the sign-off command's on the ECO stage's database; top-j's are the ECO stage's own check on the sign-off SDCs, since sign-off has not run on it. angle-g and top-i, which had the same base databases as angle-h and top-j, are described in ``closure.rst``, and so are angle-i and top-k, the ECO stages that were run again on the base databases of angle-h and top-j. angle-i's area is the sign-off command's cell and macro area (52.86% of the core). top-k's and top-l's figures are the ECO stage's own check on the sign-off SDCs (top-l's hold is scan's; func reads +6.7 ps).
 
 Records: ``angle-place.rst`` and ``angle-route.rst`` for the partition, ``top-synthesis.rst``, ``top-place.rst`` and ``top-route.rst`` for the top.
 The DRC count is the router's; the sign-off deck's result is in each record.

@@ -167,3 +167,20 @@ The incremental global route then spent about 40 minutes in FastRoute's maze rou
 Its own check after the stage read setup -1,862 ps at SS (``link[0].u_link.cw_data[115]``), 311 setup endpoints, 123 slew pins and 67 capacitance pins; the worst net, ``net6894`` from ``place6896`` to two NAND2 gates 123 um away, carried 146 fF of wire and 4.8 ns of slew at SS.
 The stage's before-and-after table (func): setup -36.44 to -1,862.39 ps, hold at FF +3.77 to +2.71 ps, slew pins 57 to 123.
 The slew margin went back to 35% (``flow/doa_top/config.mk`` says why), and run top-l repeats the stage with the other fixes, with 14 threads.
+
+Run top-l (14 threads) repeats the stage on top-j's base with the partition's angle-i views, the clock nets kept, a slew margin of 35%, a hold margin of 10 ps and a setup margin of 12 ps.
+Its first design repair found 341 slew violations and inserted 257 buffers in 226 nets, hold repair on func inserted 73 hold buffers, 835 cells were new, resized or moved, and detailed routing ended clean. The ECO stage's own check on the sign-off SDCs (SS setup, FF hold, pins over 0.32 ns at SS):
+
+========= ============ ============ =========== =========== ====== ======
+mode      setup before setup after  hold before hold after  slew   slew
+                                                            before after
+========= ============ ============ =========== =========== ====== ======
+func      -36.44 ps    +15.94 ps    +3.77 ps    +6.70 ps    57     0
+angle_off +3.37 ps     +15.94 ps    +3.77 ps    +6.70 ps    57     0
+scan      met          met          +3.77 ps    +0.70 ps    57     0
+========= ============ ============ =========== =========== ====== ======
+
+The worst setup endpoint after the stage is the port ``pwr_ang_req`` (+15.94 ps), the worst functional hold ``u_input.beat_valid`` (+6.70 ps); in scan, hold at FF ends at +0.70 ps, under the 10 ps that the repair kept, because the shift paths were routed afresh after it.
+The setup before the stage reads -36.44 ps here against -37.81 ps in top-j's stage, because the partition's views are now those of its ECO stage.
+
+Run angle-i was made before ``flow/lib/eco.tcl`` took its setup margin from ``ECO_SETUP_MARGIN``; that change keeps the old 5 ps as the default, so the partition's ECO stamp was renewed without running the stage again (the stage's thread count, 7, is unchanged). A clean build runs it again.

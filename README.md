@@ -6,9 +6,9 @@ Four placed copies of one hardened partition, `doa_angle`, hold the channel vect
 
 ![routed top doa_top with its four partitions](runs/doa_top_route.png)
 
-The design is not signed off. The partition `doa_angle` passes sign-off (SIGNOFF PASS on run angle-h's ECO database) but misses the 53% routed utilization by 0.1 point. The top `doa_top` of run top-j has not been through sign-off: its ECO stage's own check on the sign-off constraints reads setup +3.3 ps at SS, one port register 0.60 ps short of hold at FF and one pin over the slew limit. Release 1.0 has not been made. Every open item is in `signoff/pending` with its figure.
+The design is not signed off. The partition `doa_angle` passes sign-off at its targets (SIGNOFF PASS on run angle-i's ECO database, with 52.9% routed utilization). The top `doa_top` of run top-l has been through its ECO stage, whose own check on the sign-off constraints reads setup +15.9 ps at SS, hold +6.7 ps at FF (+0.7 ps in scan) and no pin over the slew or capacitance limits; the sign-off command had not finished on it when this was committed. Release 1.0 has not been made. Every open item is in `signoff/pending` with its figure.
 
-The figures below come from runs angle-h and top-j, which rebuilt both levels from an empty build folder at commits 59a1b78 (both levels to their routed databases) and cb392a7 (both ECO stages), stage by stage rather than by one `make signoff` (`runs/closure.rst`). Rows that name an older run were not measured again.
+The figures below come from runs angle-i and top-l, the ECO stages run again at commits 8c7fcc2 (partition) and 2c5f164 (top) on the routed databases of runs angle-h and top-j, which were rebuilt from an empty build folder at commit 59a1b78 stage by stage rather than by one `make signoff` (`runs/closure.rst`). Rows that name an older run were not measured again.
 
 ## Targets and results
 
@@ -16,19 +16,19 @@ Figures that involve the fakeram macros rest on their typical-only views and are
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clk_core, partition | 1.1 GHz (0.909 ns) at SS, 0.63 V, 100 C, every mode, SS, TT and FF | setup +4.7 ps, hold +8.2 ps, worst over func, scan and mbist at SS, TT and FF | sign-off, angle-h |
-| clk_core, top | as above | not signed off; the ECO stage's own check reads setup +3.3 ps at SS and hold -0.60 ps at FF on `u_input.beat_data[51]` in func and angle_off (`runs/closure.rst`) | sign-off, top-j |
-| slew, capacitance | within the kit's limits at SS, TT and FF | partition: none over; top: not signed off; the ECO stage's own check reads one pin over the slew limit (`feed_tree_58_4/A`, 0.343 ns), after 59 before it | sign-off, angle-h and top-j |
+| clk_core, partition | 1.1 GHz (0.909 ns) at SS, 0.63 V, 100 C, every mode, SS, TT and FF | setup +4.3 ps, hold +7.8 ps, worst over func, scan and mbist at SS, TT and FF | sign-off, angle-i |
+| clk_core, top | as above | not signed off; the ECO stage's own check on the sign-off SDCs reads setup +15.9 ps at SS (func, angle_off), hold +6.7 ps at FF (func), +0.7 ps (scan) (`runs/closure.rst`) | ECO stage check, top-l |
+| slew, capacitance | within the kit's limits at SS, TT and FF | partition: none over (sign-off); top: the ECO stage's own check at SS reads none over, after 57 before it; not yet signed off | sign-off, angle-i; ECO stage check, top-l |
 | flat timing | both levels together | setup +3.5 ps, hold +21.4 ps at SS; setup +195.1 ps, hold +0.2 ps at FF | `make flat-timing`, angle-h and top-j |
 | top static drop | at most 2.0% | not run on top-j (top-h read VDD 1.04%, VDD_ANG 1.14%, VSS 1.26%) | sign-off ir, top-j |
 | top power | | not run on top-j (top-h read 203.5 mW) | sign-off power, top-j |
 | detection time | at most 768 cycles | 768 (`FIGURE detection_cycles`) | bench `+test=workload` |
-| mutants | 85% of 30 caught, 70% of 20 in control | partition 27 of 30, 19 of 20; top 28 of 30, 17 of 20 (top-h; the top's RTL is unchanged since) | sign-off (bench), angle-h and top-j |
-| coverage | 90% of lines and branches | partition 98.9% lines, 98.1% branches (angle-h); top 99.5%, 99.2% (top-h) | sign-off (bench) |
-| partition cells | about 26,000 | 32,269 after synthesis at LANES 4 | sign-off, angle-h |
-| partition utilization | at most 53% routed | 53.1%, over the limit (open) | `make check-floorplan-routed`, angle-h |
-| partition static drop | at most 0.4% | 0.38% | sign-off ir, angle-h |
-| partition power | | 46.2 mW on the dense-scene frame, macros at the specified figures | sign-off power, angle-h |
+| mutants | 85% of 30 caught, 70% of 20 in control | partition 27 of 30, 19 of 20 (angle-i); top 28 of 30, 17 of 20 (top-h; the top's RTL is unchanged since) | sign-off (bench) |
+| coverage | 90% of lines and branches | partition 98.9% lines, 98.1% branches (angle-i); top 99.5%, 99.2% (top-h) | sign-off (bench) |
+| partition cells | about 26,000 | 32,269 after synthesis at LANES 4 | sign-off, angle-i |
+| partition utilization | at most 53% routed | 52.9% (sign-off 52.86%) | `make check-floorplan-routed`, angle-i |
+| partition static drop | at most 0.4% | 0.38% (estimate: fakeram views) | sign-off ir, angle-i |
+| partition power | | 46.2 mW on the dense-scene frame, macros at the specified figures (estimate) | sign-off power, angle-i |
 | channels | at most 12 um | not run on top-j (top-h: 11.976, 12.000, 11.964 um) | `make check-channels`, top-j |
 | clamps | every partition output through its clamp before any top cell | not run on top-j (top-h: 292 of 292) | `make check-domains`, top-j |
 | SLVT share | at most 32% | partition 14.6%, top 4.2%, routed | `scripts/check_slvt.py`, angle-h and top-j |
