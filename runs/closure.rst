@@ -184,3 +184,10 @@ The worst setup endpoint after the stage is the port ``pwr_ang_req`` (+15.94 ps)
 The setup before the stage reads -36.44 ps here against -37.81 ps in top-j's stage, because the partition's views are now those of its ECO stage.
 
 Run angle-i was made before ``flow/lib/eco.tcl`` took its setup margin from ``ECO_SETUP_MARGIN``; that change keeps the old 5 ps as the default, so the partition's ECO stamp was renewed without running the stage again (the stage's thread count, 7, is unchanged). A clean build runs it again.
+
+Own checks on the ECO databases of angle-i and top-l:
+
+- ``make flat-timing``: setup +4.3 ps and hold +23.7 ps at SS, setup +193.5 ps and hold +7.5 ps at FF (hold at FF read +0.2 ps on top-j, whose port registers' clock net the ECO stage had routed again).
+- ``make check-domains``: 73 of 73 output bits of each copy drive exactly one clamp (292 of 292); its negative inputs fail.
+- ``make check-channels``: 11.976, 12.000 and 11.964 um; its negative input fails.
+- ``make mbist-sim``: 44 of 44 macros pass, and with the stuck bit planted in ``u_angle2.u_bank5`` 43 pass and that one fails.

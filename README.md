@@ -19,9 +19,9 @@ Figures that involve the fakeram macros rest on their typical-only views and are
 | clk_core, partition | 1.1 GHz (0.909 ns) at SS, 0.63 V, 100 C, every mode, SS, TT and FF | setup +4.3 ps, hold +7.8 ps, worst over func, scan and mbist at SS, TT and FF | sign-off, angle-i |
 | clk_core, top | as above | not signed off; the ECO stage's own check on the sign-off SDCs reads setup +15.9 ps at SS (func, angle_off), hold +6.7 ps at FF (func), +0.7 ps (scan) (`runs/closure.rst`) | ECO stage check, top-l |
 | slew, capacitance | within the kit's limits at SS, TT and FF | partition: none over (sign-off); top: the ECO stage's own check at SS reads none over, after 57 before it; not yet signed off | sign-off, angle-i; ECO stage check, top-l |
-| flat timing | both levels together | setup +3.5 ps, hold +21.4 ps at SS; setup +195.1 ps, hold +0.2 ps at FF | `make flat-timing`, angle-h and top-j |
-| top static drop | at most 2.0% | not run on top-j (top-h read VDD 1.04%, VDD_ANG 1.14%, VSS 1.26%) | sign-off ir, top-j |
-| top power | | not run on top-j (top-h read 203.5 mW) | sign-off power, top-j |
+| flat timing | both levels together | setup +4.3 ps, hold +23.7 ps at SS; setup +193.5 ps, hold +7.5 ps at FF | `make flat-timing`, angle-i and top-l |
+| top static drop | at most 2.0% | not measured on top-l (top-h read VDD 1.04%, VDD_ANG 1.14%, VSS 1.26%) | sign-off ir, top-h |
+| top power | | not measured on top-l (top-h read 203.5 mW, estimate) | sign-off power, top-h |
 | detection time | at most 768 cycles | 768 (`FIGURE detection_cycles`) | bench `+test=workload` |
 | mutants | 85% of 30 caught, 70% of 20 in control | partition 27 of 30, 19 of 20 (angle-i); top 28 of 30, 17 of 20 (top-h; the top's RTL is unchanged since) | sign-off (bench) |
 | coverage | 90% of lines and branches | partition 98.9% lines, 98.1% branches (angle-i); top 99.5%, 99.2% (top-h) | sign-off (bench) |
@@ -29,15 +29,15 @@ Figures that involve the fakeram macros rest on their typical-only views and are
 | partition utilization | at most 53% routed | 52.9% (sign-off 52.86%) | `make check-floorplan-routed`, angle-i |
 | partition static drop | at most 0.4% | 0.38% (estimate: fakeram views) | sign-off ir, angle-i |
 | partition power | | 46.2 mW on the dense-scene frame, macros at the specified figures (estimate) | sign-off power, angle-i |
-| channels | at most 12 um | not run on top-j (top-h: 11.976, 12.000, 11.964 um) | `make check-channels`, top-j |
-| clamps | every partition output through its clamp before any top cell | not run on top-j (top-h: 292 of 292) | `make check-domains`, top-j |
+| channels | at most 12 um | 11.976, 12.000, 11.964 um | `make check-channels`, top-l |
+| clamps | every partition output through its clamp before any top cell | 292 of 292 (73 per copy) | `make check-domains`, top-l |
 | SLVT share | at most 32% | partition 14.6%, top 4.2%, routed | `scripts/check_slvt.py`, angle-h and top-j |
 | cube latency | beat to bank write within 5 cycles | 4 cycles (E0 to E4), held by an RTL assertion | bench |
-| gate simulation | bench on the synthesis and final netlists from three initial states | partition: passes (sign-off gatesim, angle-h); top: not run on top-j | sign-off gatesim |
-| DRC, LVS | clean | partition: clean (DRC on 73 of 361 windows, as the command samples); top: LVS fails on top-j, whose GDS holds the partition's base layout (open) | sign-off |
-| scan | every chain shifts | partition: 4 chains, 4,753 scan flops, shift clean; top: not run on top-j | `make scan-shift-angle`, angle-h; `make scan-shift-top`, top-j |
-| memory BIST | all 44 macros pass on the final netlists | 44 of 44, and 43 of 44 with a stuck bit planted in `u_angle2.u_bank5` | `make mbist-sim`, top-j with angle-h |
-| power cycle | no X from the partitions reaches a top flop | passes on the synthesis netlists of angle-h and top-j, and fails on both negative inputs; not yet run on the final netlists (`runs/power-cycle.rst`) | `make power-cycle` |
+| gate simulation | bench on the synthesis and final netlists from three initial states | partition: passes (angle-i); top: not run on top-l | sign-off gatesim |
+| DRC, LVS | clean | partition: clean on angle-i (DRC on 73 of 361 windows, as the command samples); top: top-j's LVS failed on the merged base partition; not yet run on top-l, whose GDS merges the partition's ECO GDS | sign-off |
+| scan | every chain shifts | partition: 4 chains, 4,753 scan flops, shift clean (angle-i); top: see `runs/closure.rst` | `make scan-shift-angle`, `make scan-shift-top` |
+| memory BIST | all 44 macros pass on the final netlists | 44 of 44, and 43 of 44 with a stuck bit planted in `u_angle2.u_bank5` | `make mbist-sim`, top-l with angle-i |
+| power cycle | no X from the partitions reaches a top flop | passes on the synthesis netlists of angle-h and top-j, and fails on both negative inputs; not run on the final netlists of angle-i and top-l (`runs/power-cycle.rst`) | `make power-cycle` |
 
 ## Lane count
 
