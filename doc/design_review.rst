@@ -65,7 +65,7 @@ R5   ``+test=tables`` and ``+test=regport`` pass
 R6   ``+test=frames`` and ``+test=power`` pass
 R7   ``+test=core_reset`` and both ``+test=resets_random`` runs pass
 R8   four-state check passes at both levels; scan shift passes through the partition's 4 chains (angle-i); on top-l see ``runs/closure.rst``
-R9   sign-off timing of angle-i passes in every mode; top-l's ECO stage reads setup +15.9 ps and hold +0.7 ps on the sign-off SDCs, its sign-off had not finished (``runs/closure.rst``)
+R9   sign-off timing of angle-i passes in every mode; a part run of sign-off on top-l passes every slack item (setup +15.8 ps, hold +0.8 ps) with one clock net open; the whole run did not finish (``runs/closure.rst``)
 R10  ``make check-floorplan-routed`` reads 52.9% on angle-i and passes
 R11  sign-off power of angle-i: 46.2 mW on the dense-scene frame (estimate); the top's power and drop were not run on top-l when this was written
 S1   ``+test=power`` passes

@@ -191,3 +191,18 @@ Own checks on the ECO databases of angle-i and top-l:
 - ``make check-domains``: 73 of 73 output bits of each copy drive exactly one clamp (292 of 292); its negative inputs fail.
 - ``make check-channels``: 11.976, 12.000 and 11.964 um; its negative input fails.
 - ``make mbist-sim``: 44 of 44 macros pass, and with the stuck bit planted in ``u_angle2.u_bank5`` 43 pass and that one fails.
+
+Sign-off of run top-l was started twice side by side, as a part run (``--only timing,lvs,routing,placement,grid,macros``, 6 threads, ``build/signoff/doa_top.partial``) and a whole run with ``--record``; the whole run was stopped before it ended, to land this work, and has no result.
+The part run's verdict was::
+
+    SIGNOFF FAIL doa_top (not signed off): 6 passed; failed: macros, routing, parasitics, slack, clocks; open: lvs, electrical
+    setup_slack_ns=0.01584 hold_slack_ns=0.000767
+
+Every slack item passed (setup +15.8 ps at SS, hold +0.8 ps at FF in scan); the one failing item of ``slack`` is that nothing failed under the pending row ``doa_top:slack``, which was removed.
+The timing was read with ``clk_core`` partly without parasitics (below).
+New misses, each now a pending row, none yet traced to its cause:
+
+- ``routing``, ``parasitics``, ``lvs``: ``clk_core`` is open between its port on M4 at 286.700, 201.074 um and ``gate_clk_3_0/A``, the first repeater of a clock gate's feed. The ECO stage keeps the wires of untouched clock nets since this round, so that change is the first suspect.
+- ``macros``: 12 differences between the partition's ECO LEF and the base LEF that the top's database holds, on the threshold-voltage implant layers among others, since the partition's ECO stage swaps cells between VT flavours.
+- ``clocks``: clock slew at TT 61.5 ps against 60 ps on ``u_reg_port.address_pin_reg[6]/CLK`` (4 of 4,218 clock pins).
+- ``electrical``: ``port_buffers``, 7 ports with no buffer between them and logic, ``scan_out[12]`` to ``scan_out[16]`` and 2 more.

@@ -6,7 +6,7 @@ Four placed copies of one hardened partition, `doa_angle`, hold the channel vect
 
 ![routed top doa_top with its four partitions](runs/doa_top_route.png)
 
-The design is not signed off. The partition `doa_angle` passes sign-off at its targets (SIGNOFF PASS on run angle-i's ECO database, with 52.9% routed utilization). The top `doa_top` of run top-l has been through its ECO stage, whose own check on the sign-off constraints reads setup +15.9 ps at SS, hold +6.7 ps at FF (+0.7 ps in scan) and no pin over the slew or capacitance limits; the sign-off command had not finished on it when this was committed. Release 1.0 has not been made. Every open item is in `signoff/pending` with its figure.
+The design is not signed off. The partition `doa_angle` passes sign-off at its targets (SIGNOFF PASS on run angle-i's ECO database, with 52.9% routed utilization). The top `doa_top` of run top-l has been through its ECO stage, whose own check on the sign-off constraints reads setup +15.9 ps at SS, hold +6.7 ps at FF (+0.7 ps in scan) and no pin over the slew or capacitance limits; a part run of the sign-off command on it (timing, LVS, routing, placement, grid, macros) passes every slack item (setup +15.8 ps, hold +0.8 ps) and fails on one open clock net (`clk_core` to `gate_clk_3_0`), the partition's LEF differing from the one in the top's database, four clock pins over the TT clock slew limit and seven scan output ports without a port buffer; the whole sign-off run was not finished. Release 1.0 has not been made. Every open item is in `signoff/pending` with its figure.
 
 The figures below come from runs angle-i and top-l, the ECO stages run again at commits 8c7fcc2 (partition) and 2c5f164 (top) on the routed databases of runs angle-h and top-j, which were rebuilt from an empty build folder at commit 59a1b78 stage by stage rather than by one `make signoff` (`runs/closure.rst`). Rows that name an older run were not measured again.
 
@@ -17,8 +17,8 @@ Figures that involve the fakeram macros rest on their typical-only views and are
 | target | requirement | measured | run |
 |---|---|---|---|
 | clk_core, partition | 1.1 GHz (0.909 ns) at SS, 0.63 V, 100 C, every mode, SS, TT and FF | setup +4.3 ps, hold +7.8 ps, worst over func, scan and mbist at SS, TT and FF | sign-off, angle-i |
-| clk_core, top | as above | not signed off; the ECO stage's own check on the sign-off SDCs reads setup +15.9 ps at SS (func, angle_off), hold +6.7 ps at FF (func), +0.7 ps (scan) (`runs/closure.rst`) | ECO stage check, top-l |
-| slew, capacitance | within the kit's limits at SS, TT and FF | partition: none over (sign-off); top: the ECO stage's own check at SS reads none over, after 57 before it; not yet signed off | sign-off, angle-i; ECO stage check, top-l |
+| clk_core, top | as above | not signed off; sign-off's slack items pass: setup +15.8 ps, hold +0.8 ps (scan, FF), read with `clk_core` partly open (`runs/closure.rst`) | sign-off (part run), top-l |
+| slew, capacitance | within the kit's limits at SS, TT and FF | partition: none over (sign-off); top: sign-off's slew and capacitance items pass on top-l (57 slew pins before its ECO stage); clock slew at TT 61.5 ps on 4 pins against 60 ps (open) | sign-off, angle-i; sign-off (part run), top-l |
 | flat timing | both levels together | setup +4.3 ps, hold +23.7 ps at SS; setup +193.5 ps, hold +7.5 ps at FF | `make flat-timing`, angle-i and top-l |
 | top static drop | at most 2.0% | not measured on top-l (top-h read VDD 1.04%, VDD_ANG 1.14%, VSS 1.26%) | sign-off ir, top-h |
 | top power | | not measured on top-l (top-h read 203.5 mW, estimate) | sign-off power, top-h |
@@ -34,7 +34,7 @@ Figures that involve the fakeram macros rest on their typical-only views and are
 | SLVT share | at most 32% | partition 14.6%, top 4.2%, routed | `scripts/check_slvt.py`, angle-h and top-j |
 | cube latency | beat to bank write within 5 cycles | 4 cycles (E0 to E4), held by an RTL assertion | bench |
 | gate simulation | bench on the synthesis and final netlists from three initial states | partition: passes (angle-i); top: not run on top-l | sign-off gatesim |
-| DRC, LVS | clean | partition: clean on angle-i (DRC on 73 of 361 windows, as the command samples); top: top-j's LVS failed on the merged base partition; not yet run on top-l, whose GDS merges the partition's ECO GDS | sign-off |
+| DRC, LVS | clean | partition: clean on angle-i (DRC on 73 of 361 windows, as the command samples); top: LVS on top-l finds one open, `clk_core` (open); DRC not run on top-l | sign-off |
 | scan | every chain shifts | partition: 4 chains, 4,753 scan flops, shift clean (angle-i); top: see `runs/closure.rst` | `make scan-shift-angle`, `make scan-shift-top` |
 | memory BIST | all 44 macros pass on the final netlists | 44 of 44, and 43 of 44 with a stuck bit planted in `u_angle2.u_bank5` | `make mbist-sim`, top-l with angle-i |
 | power cycle | no X from the partitions reaches a top flop | passes on the synthesis netlists of angle-h and top-j, and fails on both negative inputs; not run on the final netlists of angle-i and top-l (`runs/power-cycle.rst`) | `make power-cycle` |
