@@ -206,3 +206,4 @@ New misses, each now a pending row, none yet traced to its cause:
 - ``macros``: 12 differences between the partition's ECO LEF and the base LEF that the top's database holds, on the threshold-voltage implant layers among others, since the partition's ECO stage swaps cells between VT flavours.
 - ``clocks``: clock slew at TT 61.5 ps against 60 ps on ``u_reg_port.address_pin_reg[6]/CLK`` (4 of 4,218 clock pins).
 - ``electrical``: ``port_buffers``, 7 ports with no buffer between them and logic, ``scan_out[12]`` to ``scan_out[16]`` and 2 more.
+- ``make scan-shift-top`` (``SCAN_TOP_ODB`` the ECO database of top-l): all 20 chains shift clean, 16 in the four copies and 4 at the top (1,363, 1,364, 1,364 and 119 flops), 23,222 scan flops on chains and none off them; its two negative inputs had not ended when this was committed.

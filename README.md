@@ -35,7 +35,7 @@ Figures that involve the fakeram macros rest on their typical-only views and are
 | cube latency | beat to bank write within 5 cycles | 4 cycles (E0 to E4), held by an RTL assertion | bench |
 | gate simulation | bench on the synthesis and final netlists from three initial states | partition: passes (angle-i); top: not run on top-l | sign-off gatesim |
 | DRC, LVS | clean | partition: clean on angle-i (DRC on 73 of 361 windows, as the command samples); top: LVS on top-l finds one open, `clk_core` (open); DRC not run on top-l | sign-off |
-| scan | every chain shifts | partition: 4 chains, 4,753 scan flops, shift clean (angle-i); top: see `runs/closure.rst` | `make scan-shift-angle`, `make scan-shift-top` |
+| scan | every chain shifts | partition: 4 chains, 4,753 scan flops, shift clean (angle-i); top: 20 chains, 23,222 scan flops, shift clean (top-l with angle-i; its negative inputs had not ended when this was committed) | `make scan-shift-angle`, `make scan-shift-top` |
 | memory BIST | all 44 macros pass on the final netlists | 44 of 44, and 43 of 44 with a stuck bit planted in `u_angle2.u_bank5` | `make mbist-sim`, top-l with angle-i |
 | power cycle | no X from the partitions reaches a top flop | passes on the synthesis netlists of angle-h and top-j, and fails on both negative inputs; not run on the final netlists of angle-i and top-l (`runs/power-cycle.rst`) | `make power-cycle` |
 
