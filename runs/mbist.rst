@@ -126,3 +126,5 @@ Not checked
 * The other BIST cases of the interface chapter, section Requests that meet: a start while OFF, refused starts, a second start, and ``cube_tready`` held low while BIST runs. They are covered on the RTL by the bench's ``+test=bist`` run only.
 * Power intent. VDD_ANG is never switched off in this simulation, and the clamps are simulated as logic only.
 * Icarus does not model three edge-sensitive ``ifnone`` paths of the kit's ``DFFASRHQNx1`` and says so at compile time, once for each threshold copy. They carry timing only.
+
+Run again on the final netlists of top-l and angle-i (``make mbist-sim``): 44 of 44 macros pass, and the stuck-bit run reports ``u_angle2.u_bank5.g_macro.macro`` failing and the other 43 passing.
