@@ -13,8 +13,11 @@ set eco_lef $::env(ANGLE_RESULTS)/doa_angle.lef
 set base_master [[ord::get_db] findMaster doa_angle]
 set base_lib [$base_master getLib]
 if {[$base_lib getName] ne "doa_angle_eco"} {
-    file copy -force $eco_lef $out/doa_angle_eco.lef
-    read_lef $out/doa_angle_eco.lef
+    # The copy goes beside the flow variables, not into the results, whose
+    # LEF files KLayout reads with the DEF when it merges the GDS.
+    set eco_copy [file dirname $::env(FLOW_VARS)]/doa_angle_eco.lef
+    file copy -force $eco_lef $eco_copy
+    read_lef $eco_copy
     set eco_master [[[ord::get_db] findLib doa_angle_eco] findMaster doa_angle]
     set swapped 0
     foreach inst [$block getInsts] {
