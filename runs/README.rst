@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made with 8 threads. Placement rows give the slow corner (ASAP7 SS) with the func constraints, at placement parasitics and ideal clocks. Routed rows give the sign-off command's worst figures over every mode and corner, on its own extraction, unless the row says otherwise.
+Every run below was made with 8 threads unless this note says otherwise: angle-i with 7, top-l and top-m with 14 (their ECO stages). Placement rows give the slow corner (ASAP7 SS) with the func constraints, at placement parasitics and ideal clocks. Routed rows give the sign-off command's worst figures over every mode and corner, on its own extraction, unless the row says otherwise.
 Figures that involve the fakeram macros rest on their typical-only views and are estimates.
 
 ========= ========== ================ ========== ========== ============ ========= ========== ============== ===================
@@ -26,9 +26,10 @@ top-j     doa_top    ECO, own check   +3.3       0          -0.6         0      
 angle-i   doa_angle  ECO, sign-off    +4.3       0          +7.8         0         0          17,306 placed  39,896 placed
 top-k     doa_top    ECO, own check   -1,862.4   -326.3     +2.7         not read  0          not read       failed: detours
 top-l     doa_top    ECO, own check   +15.9      0          +0.7         0         0          not read       not read
+top-m     doa_top    ECO, sign-off    +13.5      0          +6.8         0         0          3,916 cells    27,464 placed
 ========= ========== ================ ========== ========== ============ ========= ========== ============== ===================
 
-top-g's figures are the flow's final report (flow SDC); top-h's and angle-h's are the sign-off command's on the ECO stage's database; top-j's are the ECO stage's own check on the sign-off SDCs, since sign-off has not run on it. angle-g and top-i, which had the same base databases as angle-h and top-j, are described in ``closure.rst``, and so are angle-i and top-k, the ECO stages that were run again on the base databases of angle-h and top-j. angle-i's area is the sign-off command's cell and macro area (52.86% of the core). top-k's and top-l's figures are the ECO stage's own check on the sign-off SDCs (top-l's hold is scan's; func reads +6.7 ps).
+top-g's figures are the flow's final report (flow SDC); top-h's and angle-h's are the sign-off command's on the ECO stage's database; top-j's are the ECO stage's own check on the sign-off SDCs, since sign-off has not run on it. angle-g and top-i, which had the same base databases as angle-h and top-j, are described in ``closure.rst``, and so are angle-i and top-k, the ECO stages that were run again on the base databases of angle-h and top-j. angle-i's area is the sign-off command's cell and macro area (52.86% of the core). top-k's and top-l's figures are the ECO stage's own check on the sign-off SDCs (top-l's hold is scan's; func reads +6.7 ps). top-m's are the sign-off command's (SIGNOFF PASS); its area is the standard cells' (macros and partitions: 137,516 um2).
 
 Records: ``angle-place.rst`` and ``angle-route.rst`` for the partition, ``top-synthesis.rst``, ``top-place.rst`` and ``top-route.rst`` for the top.
 The DRC count is the router's; the sign-off deck's result is in each record.

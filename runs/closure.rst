@@ -207,3 +207,63 @@ New misses, each now a pending row, none yet traced to its cause:
 - ``clocks``: clock slew at TT 61.5 ps against 60 ps on ``u_reg_port.address_pin_reg[6]/CLK`` (4 of 4,218 clock pins).
 - ``electrical``: ``port_buffers``, 7 ports with no buffer between them and logic, ``scan_out[12]`` to ``scan_out[16]`` and 2 more.
 - ``make scan-shift-top`` (``SCAN_TOP_ODB`` the ECO database of top-l): all 20 chains shift clean, 16 in the four copies and 4 at the top (1,363, 1,364, 1,364 and 119 flops), 23,222 scan flops on chains and none off them; its two negative inputs had not ended when this was committed.
+
+Fourth round: run top-m
+-----------------------
+
+Run top-m repeats the top's ECO stage on top-j's base database with angle-i's views (14 threads, slew margin 35%, hold margin 10 ps, setup margin 12 ps), with a fix for each miss of top-l's sign-off part run.
+Each miss was read in the databases before the run:
+
+- ``clk_core`` open. In top-j's base database the net runs on M6 at y = 201.104 um from 282.636 to 286.620 um and drops through M5 and a VIA45 onto the port's M4 pin at 286.620, 201.074 um. In top-l's ECO database, where no cell on the net had changed and the wire had been kept, M6 ends at 284.940 um above the clock gates' feeds and nothing reaches the port; the wire to ``delaybuf_0_clk_core`` had moved too (y 201.033 to 200.997 um), so the detailed route had reworked the kept wire. The net's global route in that database does cover the port's gcell on M4, M5 and M6, so the route was available and the detailed router left the branch out. The open is between the port and the rest of the net; ``gate_clk_3_0/A`` is the pin that sign-off named beside it. Fix: the wires of clock nets that start at a port (``clk_core``, ``clk_reg``) are removed before the detailed route and routed afresh from their global routes, as every signal net is; such a net is common to every register behind it, so no skew moves (``flow/doa_top/eco_post_repair.tcl``).
+- ``lef/doa_angle``. The 12 differences are the bottom edges of all 12 obstructions (LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1 to M6): 0.031 um in the base abstract, 0.211 um in the ECO abstract, whose stage took out the shapes that reached lower. The earlier reading (moved VT implant shapes from swaps between flavours) was wrong. Fix: the top's ECO stage reads the partition's ECO abstract as a library of its own, the four copies take its master, and the base abstract's library is removed from the database (``flow/doa_top/eco_pre_repair.tcl``, ``eco_post_repair.tcl``).
+- ``port_buffers``. The seven ports are ``scan_out[12]`` to ``scan_out[18]``: the first four end in the AND gates of link 3's scan clamp, 95 um from their pins at the south edge, the other three in the gates ``scan_out_gate_16`` to ``_18`` that hold the top's own chains low outside test mode. Fix: every output port whose driver is not a buffer gets a BUFx2 beside its pin before the repair.
+- Clock slew at TT. ``clknet_4_7__leaf_clk_reg`` runs from its BUFx12 at (187, 100) um to four flops of the register port and its reset synchronizer at (188 to 190, 3 to 9) um, with 16.7 fF of wire: 61.5 ps at TT (read in a scratch session on sign-off's TT extraction). ``clknet_4_6__leaf_clk_reg`` (97 um) was just under. Fix: a leaf net whose registers lie more than 80 um from its buffer gets a BUFx12 halfway, which drives those registers; here the two nets, four registers each.
+
+The stage's own check on the sign-off SDCs (SS setup, FF hold, pins over 0.32 ns at SS):
+
+========= ============ ============ =========== =========== ====== ======
+mode      setup before setup after  hold before hold after  slew   slew
+                                                            before after
+========= ============ ============ =========== =========== ====== ======
+func      -36.44 ps    +15.27 ps    +3.77 ps    +9.04 ps    57     0
+angle_off +3.37 ps     +15.27 ps    +3.77 ps    +9.04 ps    57     0
+scan      met          met          +3.77 ps    +6.20 ps    57     0
+========= ============ ============ =========== =========== ====== ======
+
+863 cells were new, resized or moved, the detailed route ended with no violation, and ``clk_core`` now reaches its port (M6 to 286.620 um, VIA56 and VIA45 onto the pin, read from the stage's DEF).
+The stage's GDS merge first stopped: the abstract's run-time copy lay in the results folder, whose LEF files KLayout reads with the DEF, so it found ``doa_angle`` twice. The copy now lies beside the flow variables; top-m's GDS was merged again by hand (``do-gds``) with the copy moved, and the stage's stamp was renewed without running the stage again, since its database does not depend on where the copy lies. A clean build runs the stage again.
+
+Sign-off of run top-m (``signoff run signoff/doa_top.toml --record``, 7 threads, every pending row of ``doa_top`` removed before it started)::
+
+    SIGNOFF PASS doa_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +13.5 ps at SS (func, angle_off and mbist), hold +6.8 ps at FF (scan; +9.0 ps in func), clock slew at TT at most 53.8 ps (``u_point_unit.u_generator.field_reg[1][16]``), port skew of ``clk_core`` 30.4 ps at SS against 45.45 ps, no pin over the slew or capacitance limits, every port buffered, DRC clean (258 rules), LVS clean, ``lef/doa_angle`` with no difference, drop 1.40% on VDD, 1.15% on VDD_ANG and 1.26% on VSS, power 205.1 mW on the dense-scene frame at TT (191.1 mW of it the macros' specified figures: an estimate), 28 of 30 mutants and 17 of 20 in control caught, 99.5% of lines and 99.2% of branches, gate simulation 24 of 24.
+Each miss of top-l, before and after:
+
+============================== ============================================= =========================
+item                           top-l (part run)                              top-m
+============================== ============================================= =========================
+routing opens                  1 (``clk_core``)                              0
+parasitics                     ``clk_core`` partly annotated                 every net annotated
+lvs                            the same open                                 clean
+macros ``lef/doa_angle``       12 differences                                0
+clocks slew at TT              61.5 ps, 4 of 4,218 pins over                 53.8 ps, 0 over
+electrical ``port_buffers``    7 ports without a buffer                      0
+setup at SS, hold at FF        +15.8 ps, +0.8 ps (scan)                      +13.5 ps, +6.8 ps (scan)
+============================== ============================================= =========================
+
+The partition was run again with ``signoff run signoff/doa_angle.toml --release`` on angle-i's database (3 threads): ``SIGNOFF PASS doa_angle: 29 passed``.
+
+Own checks on the ECO databases of angle-i and top-m:
+
+- ``make flat-timing``: setup +4.3 ps and hold +23.2 ps at SS, setup +194.1 ps and hold +9.0 ps at FF.
+- ``make check-domains``: 73 of 73 output bits of each copy drive exactly one clamp (292 of 292); its negative inputs fail.
+- ``make check-channels``: 11.976, 12.000 and 11.964 um; its negative input fails.
+- ``make scan-shift-top``: all 20 chains shift clean (16 in the copies, 4 at the top with 1,363, 1,364, 1,364 and 119 flops), 23,222 scan flops on chains; both negative inputs rejected.
+- ``scripts/check_slvt.py``: 4.23% SLVT at the top (27,464 cells: 19,122 RVT, 7,181 LVT, 1,161 SLVT).
+- ``make mbist-sim``: 44 of 44 macros pass; with the stuck bit planted in ``u_angle2.u_bank5`` 43 pass and that one fails.
+- ``make views-top``: every view written (``views.rst``).
+- ``make ir-maps``: the maps in runs/ are drawn from top-m's and angle-i's sign-off runs.
+- ``make power-cycle``: fails on the final netlists (``power-cycle.rst``); open.
+
+No ``make signoff`` from a clean checkout was run: the closure runs rebuilt the levels stage by stage, and both levels' ECO stages were rerun on databases built at commit 59a1b78.

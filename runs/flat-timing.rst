@@ -88,3 +88,5 @@ Nothing was rerun or changed in the flow. The proposed changes to ``scripts/flat
 The typical corner was not read. Figures that involve the fakeram macros rest on their typical-only views and are estimates.
 
 On the ECO databases of angle-i and top-l (``make flat-timing``): setup +4.3 ps and hold +23.7 ps at SS, setup +193.5 ps and hold +7.5 ps at FF. Hold at FF was +0.2 ps on top-j, on the port register ``u_input.beat_data[51]``, whose leaf clock net the ECO stage had routed again; the stage now keeps the clock nets' routes (``runs/closure.rst``).
+
+On the ECO databases of angle-i and top-m (``make flat-timing``): setup +4.3 ps and hold +23.2 ps at SS, setup +194.1 ps and hold +9.0 ps at FF.

@@ -128,3 +128,5 @@ Not checked
 * Icarus does not model three edge-sensitive ``ifnone`` paths of the kit's ``DFFASRHQNx1`` and says so at compile time, once for each threshold copy. They carry timing only.
 
 Run again on the final netlists of top-l and angle-i (``make mbist-sim``): 44 of 44 macros pass, and the stuck-bit run reports ``u_angle2.u_bank5.g_macro.macro`` failing and the other 43 passing.
+
+Run again on the final netlists of top-m and angle-i (``make mbist-sim``): 44 of 44 macros pass, and the stuck-bit run reports ``u_angle2.u_bank5.g_macro.macro`` failing and the other 43 passing.

@@ -152,3 +152,17 @@ Findings and gaps
 * The open-clamp negative starts at the rail going off, not at time 0, so it shows the check during the cycle rather than at the first power-up.
 * The top macros start from zeros. The run with ``+memories_unknown`` was not made.
 * Timing, the clock tree and scan flops were not simulated, and the final netlists were not run.
+
+Run on the final netlists of top-m and angle-i
+----------------------------------------------
+
+``make power-cycle`` on the ECO stages' netlists (``6_final.v``) of top-m and angle-i failed.
+All three runs stopped at 39,898.8 ns (43,893 cycles) with ``error: sequencer in state 3, expected 2``: ``ANGLE_RUN`` had been cleared at beat 3,072 of frame 0, and the sequencer never left RUNNING; no frame ended and no point was checked (normal run 3,461 s, early release 3,468 s, open clamp 4,019 s). The negative runs therefore failed for this reason, not for theirs, and show nothing about the check.
+
+What was read in scratch simulations of the same netlists with monitors added (none of them is part of the target):
+
+- From the first power-up, ``u_angle0`` and ``u_angle3`` drive ``pk_valid`` at 1 (``u_angle1`` and ``u_angle2`` at 0), ``slot_free`` stays low, and the point output carries points before any frame was sent.
+- In ``u_angle0`` the flop ``u_peaks.pk_valid$_SDFF_PN0_`` holds QN at 0, the random power-up value that the bench forces at 32 ns, while the partition's reset (``u_reset``, QN 0) is asserted and its D input reads the reset value. The partition's clock port stops after two edges while the rail comes up and starts again at about 85 ns.
+- With monitors counting the rising edges of ``u_angle0``'s clock port and of that flop's clock pin, QN read 1 (the reset value) from about 90 ns; without them it stayed 0, and so it did in a trial bench that waited on a counter of the port's edges instead of on the port's event. The cause, in the bench (the release after the first partition clock edge) or in the netlist, was not found.
+
+This is open (``signoff/pending``, ``power_cycle_final``). The pass on the synthesis netlists above does not speak for the final netlists.

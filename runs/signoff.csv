@@ -17,16 +17,16 @@ doa_angle,wire_length_um,262537
 doa_top,bench_detection_cycles,768
 doa_top,bench_workload_end_ns,44658.3
 doa_top,bench_workload_start_ns,23758.2
-doa_top,cell_area_um2,3851.5
+doa_top,cell_area_um2,3915.88
 doa_top,core_area_um2,222473
 doa_top,die_area_um2,224595
 doa_top,excepted_endpoints,632
 doa_top,exceptions,19
-doa_top,hold_slack_ns,0.007619
+doa_top,hold_slack_ns,0.006838
 doa_top,max_delays_ns,0.909
 doa_top,period_ns,0.909
-doa_top,power_mw,203.543
-doa_top,setup_slack_ns,-0.045076
+doa_top,power_mw,205.149
+doa_top,setup_slack_ns,0.013545
 doa_top,synth_cells,23430
-doa_top,timed_endpoints,38055
-doa_top,wire_length_um,303495
+doa_top,timed_endpoints,38043
+doa_top,wire_length_um,302409

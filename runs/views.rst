@@ -26,3 +26,27 @@ doa_angle_mbist.sdc         153,081      sign-off SDC of mbist
 =========================== ============ ==============================================================
 
 The timing models rest on the fakeram macros' typical-only views for paths through the banks, so their figures there are estimates.
+
+Top ``doa_top``, run top-m (``make views-top``, 2 threads)
+------------------------------------------------------------
+
+=========================== ============ ==============================================================
+view                        size (bytes) content
+=========================== ============ ==============================================================
+doa_top.gds                 105,343,148  the ECO stage's GDS, the partition's ECO GDS merged (fakeram cells empty)
+doa_top.lef                 61,948       abstract of the routed top, its obstructions drawn as the L
+doa_top_slow.lib            229,593      timing model at SS, 124 output pins without pin capacitance
+doa_top_typical.lib         229,265      timing model at TT
+doa_top_fast.lib            229,111      timing model at FF
+doa_top.views.sdc           132,458      the SDC that the models were written from, driving cells left out
+doa_top.v                   3,231,386    final netlist without physical cells
+doa_top_physical.v          10,469,325   final netlist with fill, taps and supply pins
+doa_top.spef                45,138,739   parasitics of the final layout (one set of RC rules serves SS and FF)
+doa_top_func.sdc            147,783      sign-off SDC of func, with the port budgets resolved
+doa_top_angle_off.sdc       169,643      sign-off SDC of angle_off
+doa_top_scan.sdc            150,716      sign-off SDC of scan
+doa_top_mbist.sdc           147,783      sign-off SDC of mbist
+doa_top.upf                 2,308        power intent: VDD, the switchable VDD_ANG of the four copies, their clamps
+=========================== ============ ==============================================================
+
+The top's models time its paths through the partitions on angle-i's views and through the top's fakeram banks on their typical-only views, so those figures are estimates.

@@ -6,9 +6,9 @@ Four placed copies of one hardened partition, `doa_angle`, hold the channel vect
 
 ![routed top doa_top with its four partitions](runs/doa_top_route.png)
 
-The design is not signed off. The partition `doa_angle` passes sign-off at its targets (SIGNOFF PASS on run angle-i's ECO database, with 52.9% routed utilization). The top `doa_top` of run top-l has been through its ECO stage, whose own check on the sign-off constraints reads setup +15.9 ps at SS, hold +6.7 ps at FF (+0.7 ps in scan) and no pin over the slew or capacitance limits; a part run of the sign-off command on it (timing, LVS, routing, placement, grid, macros) passes every slack item (setup +15.8 ps, hold +0.8 ps) and fails on one open clock net (`clk_core` to `gate_clk_3_0`), the partition's LEF differing from the one in the top's database, four clock pins over the TT clock slew limit and seven scan output ports without a port buffer; the whole sign-off run was not finished. Release 1.0 has not been made. Every open item is in `signoff/pending` with its figure.
+Both levels pass the sign-off command at the requirements' targets: `doa_angle` on run angle-i (SIGNOFF PASS, 28 checks passed, 52.9% routed utilization) and `doa_top` on run top-m (SIGNOFF PASS, 29 checks passed: setup +13.5 ps at SS, hold +6.8 ps at FF, DRC and LVS clean, drop 1.40% on VDD). Both were recorded with `--record` in `runs/signoff.csv`. The project's own checks pass on both final databases (flat timing, scan shift, domains, channels, SLVT share, routed floorplan, memory BIST), except the power-cycle simulation of the final netlists, which fails (below); release 1.0 has not been made. What is still open is in `signoff/pending`: the power-cycle simulation of the final netlists and the merged isolation register of the links.
 
-The figures below come from runs angle-i and top-l, the ECO stages run again at commits 8c7fcc2 (partition) and 2c5f164 (top) on the routed databases of runs angle-h and top-j, which were rebuilt from an empty build folder at commit 59a1b78 stage by stage rather than by one `make signoff` (`runs/closure.rst`). Rows that name an older run were not measured again.
+The figures below come from runs angle-i and top-m, the ECO stages run again at commits 8c7fcc2 (partition) and 9741420 (top) on the routed databases of runs angle-h and top-j, which were rebuilt from an empty build folder at commit 59a1b78 stage by stage rather than by one `make signoff` (`runs/closure.rst`). Rows that name an older run were not measured again.
 
 ## Targets and results
 
@@ -17,27 +17,27 @@ Figures that involve the fakeram macros rest on their typical-only views and are
 | target | requirement | measured | run |
 |---|---|---|---|
 | clk_core, partition | 1.1 GHz (0.909 ns) at SS, 0.63 V, 100 C, every mode, SS, TT and FF | setup +4.3 ps, hold +7.8 ps, worst over func, scan and mbist at SS, TT and FF | sign-off, angle-i |
-| clk_core, top | as above | not signed off; sign-off's slack items pass: setup +15.8 ps, hold +0.8 ps (scan, FF), read with `clk_core` partly open (`runs/closure.rst`) | sign-off (part run), top-l |
-| slew, capacitance | within the kit's limits at SS, TT and FF | partition: none over (sign-off); top: sign-off's slew and capacitance items pass on top-l (57 slew pins before its ECO stage); clock slew at TT 61.5 ps on 4 pins against 60 ps (open) | sign-off, angle-i; sign-off (part run), top-l |
-| flat timing | both levels together | setup +4.3 ps, hold +23.7 ps at SS; setup +193.5 ps, hold +7.5 ps at FF | `make flat-timing`, angle-i and top-l |
-| top static drop | at most 2.0% | not measured on top-l (top-h read VDD 1.04%, VDD_ANG 1.14%, VSS 1.26%) | sign-off ir, top-h |
-| top power | | not measured on top-l (top-h read 203.5 mW, estimate) | sign-off power, top-h |
+| clk_core, top | as above | setup +13.5 ps (func, SS), hold +6.8 ps (scan, FF), worst over func, angle_off, scan and mbist at SS, TT and FF | sign-off, top-m |
+| slew, capacitance | within the kit's limits at SS, TT and FF | none over at either level; clock slew at TT at most 53.8 ps against 60 ps at the top | sign-off, angle-i and top-m |
+| flat timing | both levels together | setup +4.3 ps, hold +23.2 ps at SS; setup +194.1 ps, hold +9.0 ps at FF | `make flat-timing`, angle-i and top-m |
+| top static drop | at most 2.0% | VDD 1.40%, VDD_ANG 1.15%, VSS 1.26% on the dense-scene frame (estimate: fakeram views) | sign-off ir, top-m |
+| top power | | 205.1 mW on the dense-scene frame at TT, 191.1 mW of it in the macros at their specified figures (estimate) | sign-off power, top-m |
 | detection time | at most 768 cycles | 768 (`FIGURE detection_cycles`) | bench `+test=workload` |
-| mutants | 85% of 30 caught, 70% of 20 in control | partition 27 of 30, 19 of 20 (angle-i); top 28 of 30, 17 of 20 (top-h; the top's RTL is unchanged since) | sign-off (bench) |
-| coverage | 90% of lines and branches | partition 98.9% lines, 98.1% branches (angle-i); top 99.5%, 99.2% (top-h) | sign-off (bench) |
+| mutants | 85% of 30 caught, 70% of 20 in control | partition 27 of 30, 19 of 20 (angle-i); top 28 of 30, 17 of 20 (top-m) | sign-off (bench) |
+| coverage | 90% of lines and branches | partition 98.9% lines, 98.1% branches (angle-i); top 99.5%, 99.2% (top-m) | sign-off (bench) |
 | partition cells | about 26,000 | 32,269 after synthesis at LANES 4 | sign-off, angle-i |
 | partition utilization | at most 53% routed | 52.9% (sign-off 52.86%) | `make check-floorplan-routed`, angle-i |
 | partition static drop | at most 0.4% | 0.38% (estimate: fakeram views) | sign-off ir, angle-i |
 | partition power | | 46.2 mW on the dense-scene frame, macros at the specified figures (estimate) | sign-off power, angle-i |
-| channels | at most 12 um | 11.976, 12.000, 11.964 um | `make check-channels`, top-l |
-| clamps | every partition output through its clamp before any top cell | 292 of 292 (73 per copy) | `make check-domains`, top-l |
-| SLVT share | at most 32% | partition 14.6%, top 4.2%, routed | `scripts/check_slvt.py`, angle-h and top-j |
+| channels | at most 12 um | 11.976, 12.000, 11.964 um | `make check-channels`, top-m |
+| clamps | every partition output through its clamp before any top cell | 292 of 292 (73 per copy) | `make check-domains`, top-m |
+| SLVT share | at most 32% | partition 15.1%, top 4.23%, routed | `scripts/check_slvt.py`, angle-i and top-m |
 | cube latency | beat to bank write within 5 cycles | 4 cycles (E0 to E4), held by an RTL assertion | bench |
-| gate simulation | bench on the synthesis and final netlists from three initial states | partition: passes (angle-i); top: not run on top-l | sign-off gatesim |
-| DRC, LVS | clean | partition: clean on angle-i (DRC on 73 of 361 windows, as the command samples); top: LVS on top-l finds one open, `clk_core` (open); DRC not run on top-l | sign-off |
-| scan | every chain shifts | partition: 4 chains, 4,753 scan flops, shift clean (angle-i); top: 20 chains, 23,222 scan flops, shift clean (top-l with angle-i; its negative inputs had not ended when this was committed) | `make scan-shift-angle`, `make scan-shift-top` |
-| memory BIST | all 44 macros pass on the final netlists | 44 of 44, and 43 of 44 with a stuck bit planted in `u_angle2.u_bank5` | `make mbist-sim`, top-l with angle-i |
-| power cycle | no X from the partitions reaches a top flop | passes on the synthesis netlists of angle-h and top-j, and fails on both negative inputs; not run on the final netlists of angle-i and top-l (`runs/power-cycle.rst`) | `make power-cycle` |
+| gate simulation | bench on the synthesis and final netlists from three initial states | passes at both levels (24 of 24 runs at the top) | sign-off gatesim, angle-i and top-m |
+| DRC, LVS | clean | clean at both levels (the partition's DRC on 73 of 361 windows, as the command samples) | sign-off, angle-i and top-m |
+| scan | every chain shifts | partition: 4 chains, 4,753 scan flops, shift clean (angle-i); top: 20 chains, 23,222 scan flops, shift clean, both negative inputs rejected (top-m with angle-i) | `make scan-shift-angle`, `make scan-shift-top` |
+| memory BIST | all 44 macros pass on the final netlists | 44 of 44, and 43 of 44 with a stuck bit planted in `u_angle2.u_bank5` | `make mbist-sim`, top-m with angle-i |
+| power cycle | no X from the partitions reaches a top flop | fails on the final netlists of top-m and angle-i: `u_angle0` and `u_angle3` come out of their first power-up with `pk_valid` held at 1 in the simulation and frame 0 never ends (`runs/power-cycle.rst`, open); passed on the synthesis netlists of angle-h and top-j | `make power-cycle` |
 
 ## Lane count
 
