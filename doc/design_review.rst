@@ -60,7 +60,7 @@ id   result
 R1   ``+test=workload`` passes with detection_cycles = 768 at both levels
 R2   ``+test=dense_row`` passes
 R3   ``+test=frames`` passes
-R4   ``+test=power`` and ``+test=tables`` pass; the power-cycle simulation passes on the synthesis netlists and fails on the final netlists of top-m and angle-i, cause not found (``runs/power-cycle.rst``, open)
+R4   ``+test=power`` and ``+test=tables`` pass; the power-cycle simulation passes on the final netlists of top-m and angle-i and fails on both negative inputs (``runs/power-cycle.rst``)
 R5   ``+test=tables`` and ``+test=regport`` pass
 R6   ``+test=frames`` and ``+test=power`` pass
 R7   ``+test=core_reset`` and both ``+test=resets_random`` runs pass

@@ -252,7 +252,7 @@ electrical ``port_buffers``    7 ports without a buffer                      0
 setup at SS, hold at FF        +15.8 ps, +0.8 ps (scan)                      +13.5 ps, +6.8 ps (scan)
 ============================== ============================================= =========================
 
-The partition was run again with ``signoff run signoff/doa_angle.toml --release`` on angle-i's database (3 threads): ``SIGNOFF PASS doa_angle: 29 passed``.
+``signoff run --release`` on the same databases: ``SIGNOFF PASS doa_angle: 29 passed`` (angle-i, 3 threads) and ``SIGNOFF PASS doa_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults`` (top-m, 6 threads).
 
 Own checks on the ECO databases of angle-i and top-m:
 
@@ -264,6 +264,6 @@ Own checks on the ECO databases of angle-i and top-m:
 - ``make mbist-sim``: 44 of 44 macros pass; with the stuck bit planted in ``u_angle2.u_bank5`` 43 pass and that one fails.
 - ``make views-top``: every view written (``views.rst``).
 - ``make ir-maps``: the maps in runs/ are drawn from top-m's and angle-i's sign-off runs.
-- ``make power-cycle``: fails on the final netlists (``power-cycle.rst``); open.
+- ``make power-cycle``: failed first on the final netlists, from a bench fault (the power-up forces were not released); with the releases in static processes it passes (4,014 top flops watched, 52 points in 4 frames) and both negative inputs fail (``power-cycle.rst``).
 
 No ``make signoff`` from a clean checkout was run: the closure runs rebuilt the levels stage by stage, and both levels' ECO stages were rerun on databases built at commit 59a1b78.

@@ -156,13 +156,34 @@ Findings and gaps
 Run on the final netlists of top-m and angle-i
 ----------------------------------------------
 
-``make power-cycle`` on the ECO stages' netlists (``6_final.v``) of top-m and angle-i failed.
-All three runs stopped at 39,898.8 ns (43,893 cycles) with ``error: sequencer in state 3, expected 2``: ``ANGLE_RUN`` had been cleared at beat 3,072 of frame 0, and the sequencer never left RUNNING; no frame ended and no point was checked (normal run 3,461 s, early release 3,468 s, open clamp 4,019 s). The negative runs therefore failed for this reason, not for theirs, and show nothing about the check.
+The first run of ``make power-cycle`` on the ECO stages' netlists (``6_final.v``) of top-m and angle-i failed.
+All three runs stopped at 39,898.8 ns (43,893 cycles) with ``error: sequencer in state 3, expected 2``: ``ANGLE_RUN`` had been cleared at beat 3,072 of frame 0, and the sequencer never left RUNNING; no frame ended (normal run 3,461 s, early release 3,468 s, open clamp 4,019 s), so the negative runs failed for this reason, not for theirs.
 
 What was read in scratch simulations of the same netlists with monitors added (none of them is part of the target):
 
-- From the first power-up, ``u_angle0`` and ``u_angle3`` drive ``pk_valid`` at 1 (``u_angle1`` and ``u_angle2`` at 0), ``slot_free`` stays low, and the point output carries points before any frame was sent.
-- In ``u_angle0`` the flop ``u_peaks.pk_valid$_SDFF_PN0_`` holds QN at 0, the random power-up value that the bench forces at 32 ns, while the partition's reset (``u_reset``, QN 0) is asserted and its D input reads the reset value. The partition's clock port stops after two edges while the rail comes up and starts again at about 85 ns.
-- With monitors counting the rising edges of ``u_angle0``'s clock port and of that flop's clock pin, QN read 1 (the reset value) from about 90 ns; without them it stayed 0, and so it did in a trial bench that waited on a counter of the port's edges instead of on the port's event. The cause, in the bench (the release after the first partition clock edge) or in the netlist, was not found.
+- From the first power-up, ``u_angle0`` and ``u_angle3`` drove ``pk_valid`` at 1, ``slot_free`` stayed low, and the point output carried points before any frame was sent.
+- In ``u_angle0`` the flop ``u_peaks.pk_valid$_SDFF_PN0_`` held QN at 0, the random power-up value that the bench forces at 32 ns, while the partition's reset was asserted and the flop's D input read the reset value: the force was never released.
+- The bench released the power-up forces from four threads forked with ``join_none`` inside the automatic task ``wake_partitions``. A counter of those releases stayed at 0 while a counter of the partition clock's edges rose from 85 ns; in one probe with more monitors the force was released, in the others not. Icarus did not run the forked threads reliably.
 
-This is open (``signoff/pending``, ``power_cycle_final``). The pass on the synthesis netlists above does not speak for the final netlists.
+The releases now run in four static processes, one for each partition's clock port, which ``wake_partitions`` arms (``tb/power_cycle_tb.sv``); what they do, and when, is unchanged.
+
+The second run (``make power-cycle``, the normal run on one thread and both negative runs one after the other on a second) printed::
+
+  power_cycle: isolation released at 115.4 ns
+  power_cycle: frame 0: 20 angle points before the power cycle, 20 expected
+  power_cycle: pwr_ang_ack fell at 12837.8 ns, 19016 partition flops forced to x
+  power_cycle: frame 2: 4 detection-only points while the rail is off, 4 expected
+  power_cycle: frame 3: 8 detection-only points while the rail is off, 8 expected
+  power_cycle: pwr_ang_ack rose at 32643.1 ns
+  power_cycle: isolation released at 32675.8 ns
+  power_cycle: frame 4: 20 angle points after power-up, 20 expected
+  power_cycle: 4218 top flops, 4014 watched from the rail going off, 40 of the others loaded later
+  power_cycle: 200 listed as not loaded since reset, 4 with an unknown D at rail off, 92 as copies of unloaded partition outputs
+  power_cycle: 292 clamp outputs checked, 0 cycles with one of them not 0 while isolation was on
+  power_cycle: 4754 partition flops and 10 macros forced in each copy
+  power_cycle: 4 frames (2 angle, 2 detection-only) with 52 points checked
+  power_cycle: rail off from 12837.8 ns to 32643.1 ns, isolation released at 32675.8 ns, simulated time 56608.8 ns
+  power_cycle: PASS
+  vvp exit 0, wall time 4192 s
+
+Negative runs: ``+release_early`` ended with ``power_cycle: FAIL, 1398 errors`` (``vvp exit 1, wall time 1912 s``), its first error ``error: top flop link[3].u_link.pk_last_q$_DFF_P_, which captures u_angle3.pk_last, went unknown while the rail is off (cycle 35911, 32642.7 ns)``; ``+open_clamp=u_angle1.pk_valid`` ended with ``power_cycle: FAIL, 939 errors`` (``vvp exit 1, wall time 1483 s``), its first error ``error: top flop link[1].u_link.pk_valid_q$_DFF_P_, which captures u_angle1.pk_valid, went unknown while the rail is off (cycle 14124, 12838.3 ns)``. The target's checks on their logs passed.

@@ -103,6 +103,8 @@ module power_cycle_tb;
   bit isolation_on = 1'b1;
   logic sequencer_isolate_seen = 1'b1;
   int angle_released = 0;
+  // partitions whose power-up forces wait for their first clock edge
+  bit [3:0] release_pending = '0;
 
   bit top_input_known [];
   bit top_loaded [];
@@ -225,33 +227,37 @@ module power_cycle_tb;
     wake_angle2();
     wake_angle3();
     angle_released = 0;
-    fork
-      begin
-        @(posedge dut.u_angle0.clk_core);
-        @(negedge clk_core);
-        release_angle0();
-        angle_released++;
-      end
-      begin
-        @(posedge dut.u_angle1.clk_core);
-        @(negedge clk_core);
-        release_angle1();
-        angle_released++;
-      end
-      begin
-        @(posedge dut.u_angle2.clk_core);
-        @(negedge clk_core);
-        release_angle2();
-        angle_released++;
-      end
-      begin
-        @(posedge dut.u_angle3.clk_core);
-        @(negedge clk_core);
-        release_angle3();
-        angle_released++;
-      end
-    join_none
+    release_pending = 4'b1111;
   endtask
+
+  // The releases run in static processes. Forked with join_none from the
+  // automatic task above, they never ran in Icarus on the final netlists (a
+  // counter of the forked releases stayed 0 while the partition clocks ran),
+  // and the power-up forces stayed in place.
+  always @(posedge dut.u_angle0.clk_core) if (release_pending[0]) begin
+    @(negedge clk_core);
+    release_angle0();
+    release_pending[0] = 1'b0;
+    angle_released++;
+  end
+  always @(posedge dut.u_angle1.clk_core) if (release_pending[1]) begin
+    @(negedge clk_core);
+    release_angle1();
+    release_pending[1] = 1'b0;
+    angle_released++;
+  end
+  always @(posedge dut.u_angle2.clk_core) if (release_pending[2]) begin
+    @(negedge clk_core);
+    release_angle2();
+    release_pending[2] = 1'b0;
+    angle_released++;
+  end
+  always @(posedge dut.u_angle3.clk_core) if (release_pending[3]) begin
+    @(negedge clk_core);
+    release_angle3();
+    release_pending[3] = 1'b0;
+    angle_released++;
+  end
 
   task automatic rail_on();
     phase = 2;

@@ -6,7 +6,7 @@ Four placed copies of one hardened partition, `doa_angle`, hold the channel vect
 
 ![routed top doa_top with its four partitions](runs/doa_top_route.png)
 
-Both levels pass the sign-off command at the requirements' targets: `doa_angle` on run angle-i (SIGNOFF PASS, 28 checks passed, 52.9% routed utilization) and `doa_top` on run top-m (SIGNOFF PASS, 29 checks passed: setup +13.5 ps at SS, hold +6.8 ps at FF, DRC and LVS clean, drop 1.40% on VDD). Both were recorded with `--record` in `runs/signoff.csv`. The project's own checks pass on both final databases (flat timing, scan shift, domains, channels, SLVT share, routed floorplan, memory BIST), except the power-cycle simulation of the final netlists, which fails (below); release 1.0 has not been made. What is still open is in `signoff/pending`: the power-cycle simulation of the final netlists and the merged isolation register of the links.
+Both levels pass the sign-off command at the requirements' targets: `doa_angle` on run angle-i (SIGNOFF PASS, 28 checks passed, 52.9% routed utilization) and `doa_top` on run top-m (SIGNOFF PASS, 29 checks passed: setup +13.5 ps at SS, hold +6.8 ps at FF, DRC and LVS clean, drop 1.40% on VDD), both recorded with `--record` in `runs/signoff.csv`. `signoff run --release` passed on both (doa_angle 29 checks, doa_top 30 checks). The project's own checks pass on both final databases: flat timing, scan shift, domains, channels, SLVT share, routed floorplan, memory BIST and the power-cycle simulation of the final netlists. Release 1.0 has not been declared, because no `make signoff` has run from a clean checkout (below); `signoff/pending` holds one open item of the project's own, the merged isolation register of the links.
 
 The figures below come from runs angle-i and top-m, the ECO stages run again at commits 8c7fcc2 (partition) and 9741420 (top) on the routed databases of runs angle-h and top-j, which were rebuilt from an empty build folder at commit 59a1b78 stage by stage rather than by one `make signoff` (`runs/closure.rst`). Rows that name an older run were not measured again.
 
@@ -37,7 +37,7 @@ Figures that involve the fakeram macros rest on their typical-only views and are
 | DRC, LVS | clean | clean at both levels (the partition's DRC on 73 of 361 windows, as the command samples) | sign-off, angle-i and top-m |
 | scan | every chain shifts | partition: 4 chains, 4,753 scan flops, shift clean (angle-i); top: 20 chains, 23,222 scan flops, shift clean, both negative inputs rejected (top-m with angle-i) | `make scan-shift-angle`, `make scan-shift-top` |
 | memory BIST | all 44 macros pass on the final netlists | 44 of 44, and 43 of 44 with a stuck bit planted in `u_angle2.u_bank5` | `make mbist-sim`, top-m with angle-i |
-| power cycle | no X from the partitions reaches a top flop | fails on the final netlists of top-m and angle-i: `u_angle0` and `u_angle3` come out of their first power-up with `pk_valid` held at 1 in the simulation and frame 0 never ends (`runs/power-cycle.rst`, open); passed on the synthesis netlists of angle-h and top-j | `make power-cycle` |
+| power cycle | no X from the partitions reaches a top flop | passes on the final netlists: 4,014 top flops watched, 0 clamp outputs off 0 under isolation, 52 points in 4 frames equal to the model's; both negative inputs fail | `make power-cycle`, top-m with angle-i |
 
 ## Lane count
 
