@@ -31,6 +31,15 @@ FORCE:
 .PHONY: all
 all: place-angle place-top
 
+# Thread counts are pinned per level and stage, since the detailed router's
+# result depends on the count; these are the counts of the recorded runs
+# (partition 8, its ECO stage 7; top 7, its ECO stage 14). They override
+# NUM_CORES.
+ANGLE_THREADS = 8
+ANGLE_ECO_THREADS = 7
+TOP_THREADS = 7
+TOP_ECO_THREADS = 14
+
 # partition
 angle_config = flow/doa_angle/config.mk
 angle_work = build/flow/doa_angle
@@ -207,6 +216,11 @@ cts-top: $(top_work)/cts.done
 route-top: $(top_work)/route.done
 final-top: $(top_work)/final.done
 
+$(angle_work)/%.done: override NUM_CORES = $(ANGLE_THREADS)
+$(angle_work)/eco.done: override NUM_CORES = $(ANGLE_ECO_THREADS)
+$(top_work)/%.done: override NUM_CORES = $(TOP_THREADS)
+$(top_work)/eco.done: override NUM_CORES = $(TOP_ECO_THREADS)
+
 include mk/checks.mk mk/power.mk mk/eco.mk mk/views.mk mk/mbist.mk mk/power_cycle.mk
 
 # checks
@@ -273,22 +287,43 @@ test:
 # sign-off
 # Rebuilds both levels to GDS from the committed files, then runs the sign-off
 # command on each level and the project's own checks on the final databases.
-# It takes hours and runs outside CI. Every part runs, and the target fails at
-# the end if any part failed.
-final_checks = scan-shift-angle scan-shift-top check-domains check-channels flat-timing ir-maps check-floorplan-routed mbist-sim power-cycle
+# It takes hours and runs outside CI. The parts run side by side, each once the
+# stages that it reads are built, so the partition's ECO stage and sign-off run
+# while the top is built. Every part runs, and the target fails at the end if
+# any part failed (make -k).
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 4
 final_vars = SCAN_TOP_ODB=$(top_signoff)/6_final.odb CHANNELS_ODB=$(top_signoff)/6_final.odb
+angle_final_checks = scan-shift-angle check-floorplan-routed
+top_final_checks = scan-shift-top check-domains check-channels flat-timing mbist-sim power-cycle
+signoff_parts = signoff-angle signoff-top signoff-ir-maps signoff-slvt-angle signoff-slvt-top \
+    $(addprefix signoff-,$(angle_final_checks) $(top_final_checks))
 
-.PHONY: signoff check-floorplan-routed
-signoff: $(angle_work)/abstract_eco.done $(top_signoff_done) macro-libs
-	status=0; \
-	signoff run signoff/doa_angle.toml $(SIGNOFF_ARGS) -j $(NUM_CORES) --out build/signoff/doa_angle || status=1; \
-	signoff run signoff/doa_top.toml $(SIGNOFF_ARGS) -j $(NUM_CORES) --out build/signoff/doa_top || status=1; \
-	for check in $(final_checks); do $(MAKE) $$check $(final_vars) || status=1; done; \
-	python3 scripts/check_slvt.py $(angle_signoff)/6_final.v || status=1; \
-	python3 scripts/check_slvt.py $(top_signoff)/6_final.v || status=1; \
-	exit $$status
+.PHONY: signoff check-floorplan-routed $(signoff_parts)
+signoff:
+	$(MAKE) -k -j$(SIGNOFF_JOBS) $(signoff_parts)
+
+signoff-angle: $(angle_work)/abstract_eco.done macro-libs
+	signoff run signoff/doa_angle.toml $(SIGNOFF_ARGS) -j 4 --out build/signoff/doa_angle
+
+signoff-top: $(angle_work)/abstract_eco.done $(top_signoff_done) macro-libs
+	signoff run signoff/doa_top.toml $(SIGNOFF_ARGS) -j 8 --out build/signoff/doa_top
+
+$(addprefix signoff-,$(angle_final_checks)): $(angle_work)/abstract_eco.done
+$(addprefix signoff-,$(top_final_checks)): $(angle_work)/abstract_eco.done $(top_signoff_done)
+$(addprefix signoff-,$(angle_final_checks) $(top_final_checks)):
+	$(MAKE) $(patsubst signoff-%,%,$@) $(final_vars)
+
+# the drop maps are drawn from both sign-off runs
+signoff-ir-maps: signoff-angle signoff-top
+	$(MAKE) ir-maps
+
+signoff-slvt-angle: $(angle_work)/eco.done
+	python3 scripts/check_slvt.py $(angle_signoff)/6_final.v
+
+signoff-slvt-top: $(top_signoff_done)
+	python3 scripts/check_slvt.py $(top_signoff)/6_final.v
 
 check-floorplan-routed: $(angle_work)/eco.done $(angle_vars)
 	CHECK_ODB=$(angle_signoff)/6_final.odb CHECK_VARS=$(angle_vars) \
