@@ -267,3 +267,4 @@ Own checks on the ECO databases of angle-i and top-m:
 - ``make power-cycle``: failed first on the final netlists, from a bench fault (the power-up forces were not released); with the releases in static processes it passes (4,014 top flops watched, 52 points in 4 frames) and both negative inputs fail (``power-cycle.rst``).
 
 No ``make signoff`` from a clean checkout was run: the closure runs rebuilt the levels stage by stage, and both levels' ECO stages were rerun on databases built at commit 59a1b78.
+Run clean-a, one ``make signoff`` from a clean checkout at commit 3649e4b, rebuilt both levels and built the same files as angle-i and top-m byte for byte at every stage (``clean-run.rst``).

@@ -27,6 +27,8 @@ doa_angle_mbist.sdc         153,081      sign-off SDC of mbist
 
 The timing models rest on the fakeram macros' typical-only views for paths through the banks, so their figures there are estimates.
 
+``make views-angle`` was run again in the clean checkout of run clean-a (commit 3649e4b, 2 threads), on the partition ECO database that clean-a rebuilt from an empty build folder, byte for byte angle-i's (``clean-run.rst``); it wrote every view and ended with exit 0. The sizes were not tabled again. ``make views-top`` had not been run there at the time of this record.
+
 Top ``doa_top``, run top-m (``make views-top``, 2 threads)
 ------------------------------------------------------------
 
