@@ -36,7 +36,7 @@ The flow repeats itself at the pinned thread counts: the databases that clean-a 
 Results
 -------
 
-Parts of clean-a that had ended when this record was written (15:40 UTC); the log is the run's own, not committed:
+Parts of clean-a that had ended when this record was written (16:02 UTC); the log is the run's own, not committed:
 
 - Partition sign-off (``signoff run signoff/doa_angle.toml --record -j 4``)::
 
@@ -46,8 +46,13 @@ Parts of clean-a that had ended when this record was written (15:40 UTC); the lo
   ``lock`` is not applicable there because no locked-limits folder lies beside the fresh clone; ``signoff lock`` in the working copy, whose ``signoff/`` folder is that of 3649e4b, reads ``LOCK PASS`` (0 of 2 locked files missing or changed).
 - ``make check-floorplan-routed``: utilization 52.9% of 32,979 um2 (limit 53%), SLVT 13.6% of all cells, routing layers M2 to M6, bank gaps 12.000 um: passes.
 - ``scripts/check_slvt.py`` on the partition's final netlist: 15.11% (39,896 standard cells): passes.
-- ``make scan-shift-angle``: 4,753 scan flops on 4 chains, 0 on none, shift clean; its negative inputs had not ended.
+- ``make scan-shift-angle``: 4,753 scan flops on 4 chains, 0 on none, shift clean; both negative inputs rejected (the part ended without error).
+- ``make flat-timing`` on the final netlists and SPEF of both levels: setup +4.3 ps and hold +23.2 ps at SS, setup +194.1 ps and hold +9.0 ps at FF, as on angle-i and top-m.
+- ``make check-domains``: passes (``check_domains: PASS``).
+- ``make check-channels``: 11.976, 12.000 and 11.964 um: passes.
+- ``scripts/check_slvt.py`` on the top's final netlist: 4.23% (27,464 standard cells: 19,122 RVT, 7,181 LVT, 1,161 SLVT): passes.
+- ``make scan-shift-top``: 23,222 scan flops on the 20 chains, 0 on none, shift clean; its negative input had not ended.
 - ``make views-angle`` in the same clone (2 threads, by hand, after the partition's ECO stage): every view written, exit 0.
 
-Still running when this record was written: the top's sign-off (``signoff run signoff/doa_top.toml --record -j 8``), the top's own checks (scan shift, domains, channels, flat timing, memory BIST, power cycle, SLVT share), the drop maps, and ``signoff run --release`` on the partition (by hand in the same clone).
+Still running when this record was written: the top's sign-off (``signoff run signoff/doa_top.toml --record -j 8``, started when the top's ECO stage ended at about 15:45), the negative input of ``scan-shift-top``, ``make mbist-sim``, ``make power-cycle``, the drop maps (which wait for both sign-off runs), and ``signoff run --release`` on the partition (by hand in the same clone).
 Their results are not in this record.

@@ -6,7 +6,7 @@ Four placed copies of one hardened partition, `doa_angle`, hold the channel vect
 
 ![routed top doa_top with its four partitions](runs/doa_top_route.png)
 
-Both levels pass the sign-off command at the requirements' targets: `doa_angle` on run angle-i (SIGNOFF PASS, 28 checks passed, 52.9% routed utilization) and `doa_top` on run top-m (SIGNOFF PASS, 29 checks passed: setup +13.5 ps at SS, hold +6.8 ps at FF, DRC and LVS clean, drop 1.40% on VDD), both recorded with `--record` in `runs/signoff.csv`. `signoff run --release` passed on both (doa_angle 29 checks, doa_top 30 checks). The project's own checks pass on both final databases: flat timing, scan shift, domains, channels, SLVT share, routed floorplan, memory BIST and the power-cycle simulation of the final netlists. Release 1.0 has not been declared: `make signoff` from a clean checkout (run clean-a, commit 3649e4b, `runs/clean-run.rst`) has rebuilt both levels, and every stage's database, netlist and SPEF is byte for byte that of angle-i and top-m, and its partition sign-off passes, but its top sign-off and the top's own checks had not ended at this commit. `signoff/pending` holds one open item of the project's own, the merged isolation register of the links.
+Both levels pass the sign-off command at the requirements' targets: `doa_angle` on run angle-i (SIGNOFF PASS, 28 checks passed, 52.9% routed utilization) and `doa_top` on run top-m (SIGNOFF PASS, 29 checks passed: setup +13.5 ps at SS, hold +6.8 ps at FF, DRC and LVS clean, drop 1.40% on VDD), both recorded with `--record` in `runs/signoff.csv`. `signoff run --release` passed on both (doa_angle 29 checks, doa_top 30 checks). The project's own checks pass on both final databases: flat timing, scan shift, domains, channels, SLVT share, routed floorplan, memory BIST and the power-cycle simulation of the final netlists. Release 1.0 has not been declared: `make signoff` from a clean checkout (run clean-a, commit 3649e4b, `runs/clean-run.rst`) has rebuilt both levels, and every stage's database, netlist and SPEF is byte for byte that of angle-i and top-m, and its partition sign-off, flat timing, domains, channels, SLVT and scan checks pass with angle-i's and top-m's figures, but its top sign-off, memory BIST and power-cycle simulation had not ended at this commit. `signoff/pending` holds one open item of the project's own, the merged isolation register of the links.
 
 The figures below come from runs angle-i and top-m, the ECO stages run again at commits 8c7fcc2 (partition) and 9741420 (top) on the routed databases of runs angle-h and top-j, which were rebuilt from an empty build folder at commit 59a1b78 stage by stage (`runs/closure.rst`); run clean-a, one `make signoff` from a clean checkout at commit 3649e4b, built the same files byte for byte at every stage, the ECO stages of both levels included (`runs/clean-run.rst`). Rows that name an older run were not measured again.
 
