@@ -50,7 +50,10 @@ angle_logs = $(angle_work)/logs/asap7/doa_angle/base
 angle = $(ORFS) DESIGN_CONFIG=$(angle_config) WORK_HOME=$(angle_work)
 angle_vars = $(angle_work)/objects/asap7/doa_angle/base/vars.tcl
 
+# the flow's vars target appends to vars.tcl, so a changed config.mk would leave
+# the old settings in it as well (the views read DIE_AREA from it)
 $(angle_vars): $(angle_config)
+	rm -f $@
 	$(angle) vars PRESERVE_PATHS=1 >/dev/null
 
 $(angle_work)/synth.hash: FORCE
@@ -160,6 +163,7 @@ top_signoff = $(top_work)/results/asap7/doa_top/eco
 top_signoff_done = $(top_work)/eco.done
 
 $(top_vars): $(top_config)
+	rm -f $@
 	$(top) vars PRESERVE_PATHS=1 >/dev/null
 
 $(top_work)/synth.hash: FORCE

@@ -48,6 +48,7 @@ top_eco_sdc = constraints/doa_top/func.sdc constraints/doa_top/angle_off.sdc con
 top_eco_vars = $(top_work)/objects/asap7/doa_top/eco/vars.tcl
 
 $(top_eco_vars): $(top_config)
+	rm -f $@
 	$(top) FLOW_VARIANT=eco vars PRESERVE_PATHS=1 >/dev/null
 
 $(top_work)/eco.hash: $(top_work)/final.hash $(angle_work)/eco.hash $(angle_work)/abstract.hash FORCE
