@@ -1337,11 +1337,17 @@ module doa_tb;
     expect_counts(1, case_points(0, 0));
   endtask
 
+  // March C- makes ten accesses to each of 256 words at one access a cycle on a single-port macro,
+  // so no controller is done sooner than this after its start
+  localparam longint MARCH_CYCLES = 10 * 256;
+
   task automatic run_bist(input logic [31:0] angle_expected);
     logic [31:0] value;
     int busy_seen;
+    longint start;
     longint limit;
 
+    start = cycle;
     reg_set(REG_BIST_CONTROL, 32'h1);
     busy_seen = 0;
     limit = cycle + 20000;
@@ -1359,6 +1365,15 @@ module doa_tb;
         for (int partition = 0; partition < 4; partition++) begin
           reg_expect(REG_BIST_ANGLE0 + partition, '0, $sformatf("BIST_ANGLE%0d while BIST runs", partition));
         end
+      end else begin
+        // one done bit a poll, in turn
+        logic [7:0] address;
+        address = REG_BIST_TOP + 8'((busy_seen - 2) % 5);
+        reg_get(address, value);
+        if (value[0] && cycle - start < MARCH_CYCLES) begin
+          fail($sformatf("register 0x%02h shows done %0d cycles after the BIST start, sooner than March C- allows",
+                         address, cycle - start));
+        end
       end
       if (cycle > limit) begin
         fail("BIST did not finish");
@@ -1366,6 +1381,10 @@ module doa_tb;
       end
     end
     if (busy_seen == 0) fail("STATUS never showed BIST busy");
+    if (cycle - start < MARCH_CYCLES) begin
+      fail($sformatf("BIST busy cleared %0d cycles after the start, sooner than March C- allows", cycle - start));
+    end
+    $display("bist: busy cleared %0d cycles after the start was written, %0d busy reads", cycle - start, busy_seen);
     reg_expect(REG_BIST_TOP, 32'h1, "BIST_TOP");
     for (int partition = 0; partition < 4; partition++) begin
       reg_expect(REG_BIST_ANGLE0 + partition, angle_expected, $sformatf("BIST_ANGLE%0d", partition));
