@@ -51,8 +51,8 @@ S3   A spectrum without a strict local maximum (energy in one  high     ties bro
 Results
 -------
 
-The bench runs pass in ``make test`` (``signoff run --only lock,design,bench,mutants,coverage`` on both levels), last run at commit 59a1b78.
-The runs named below are those of the last rebuild of both levels, angle-h and top-j, and of the ECO stages run again on them, angle-i and top-m.
+The bench runs pass in ``make test`` (``signoff run --only lock,design,bench,mutants,coverage`` on both levels), last run at commit 17e8c5d in a clean checkout.
+The runs named below are run clean-a, the clean ``make signoff`` of release 1.0 (commit 3649e4b), whose databases and figures are those of runs angle-i and top-m.
 
 ==== =================================================================================================
 id   result
@@ -60,14 +60,14 @@ id   result
 R1   ``+test=workload`` passes with detection_cycles = 768 at both levels
 R2   ``+test=dense_row`` passes
 R3   ``+test=frames`` passes
-R4   ``+test=power`` and ``+test=tables`` pass; the power-cycle simulation passes on the final netlists of top-m and angle-i and fails on both negative inputs (``runs/power-cycle.rst``)
+R4   ``+test=power`` and ``+test=tables`` pass; the power-cycle simulation passes on the final netlists of clean-a and fails on both negative inputs (``runs/power-cycle.rst``)
 R5   ``+test=tables`` and ``+test=regport`` pass
 R6   ``+test=frames`` and ``+test=power`` pass
 R7   ``+test=core_reset`` and both ``+test=resets_random`` runs pass
-R8   four-state check passes at both levels; scan shift passes through the partition's 4 chains (angle-i) and the top's 20 chains (top-m with angle-i)
-R9   sign-off timing passes in every mode at both levels: angle-i setup +4.3 ps, hold +7.8 ps; top-m setup +13.5 ps, hold +6.8 ps; flat timing on both final netlists setup +4.3 ps, hold +9.0 ps
-R10  ``make check-floorplan-routed`` reads 52.9% on angle-i and passes
-R11  sign-off power on the dense-scene frame: angle-i 46.2 mW, top-m 205.1 mW; drop at the top 1.40% (VDD), 1.15% (VDD_ANG), 1.26% (VSS) (estimates: fakeram views)
+R8   four-state check passes at both levels; scan shift passes through the partition's 4 chains and the top's 20 chains (clean-a)
+R9   sign-off timing passes in every mode at both levels (clean-a): partition setup +4.3 ps, hold +7.8 ps; top setup +13.5 ps, hold +6.8 ps; flat timing on both final netlists setup +4.3 ps, hold +9.0 ps
+R10  ``make check-floorplan-routed`` reads 52.9% on clean-a and passes
+R11  sign-off power on the dense-scene frame (clean-a): partition 46.2 mW, top 205.1 mW; drop at the top 1.40% (VDD), 1.15% (VDD_ANG), 1.26% (VSS) (estimates: fakeram views)
 S1   ``+test=power`` passes
 S2   ``+test=backpressure`` passes
 S3   ``+test=workload`` passes, and the model's self-tests with equal elevation powers pass

@@ -263,7 +263,7 @@ Own checks on the ECO databases of angle-i and top-m:
 - ``scripts/check_slvt.py``: 4.23% SLVT at the top (27,464 cells: 19,122 RVT, 7,181 LVT, 1,161 SLVT).
 - ``make mbist-sim``: 44 of 44 macros pass; with the stuck bit planted in ``u_angle2.u_bank5`` 43 pass and that one fails.
 - ``make views-top``: every view written (``views.rst``).
-- ``make ir-maps``: the maps in runs/ are drawn from top-m's and angle-i's sign-off runs.
+- ``make ir-maps``: the maps in runs/ were drawn from top-m's and angle-i's sign-off runs, and were drawn again from run clean-a's (``clean-run.rst``), whose figures are the same.
 - ``make power-cycle``: failed first on the final netlists, from a bench fault (the power-up forces were not released); with the releases in static processes it passes (4,014 top flops watched, 52 points in 4 frames) and both negative inputs fail (``power-cycle.rst``).
 
 No ``make signoff`` from a clean checkout was run: the closure runs rebuilt the levels stage by stage, and both levels' ECO stages were rerun on databases built at commit 59a1b78.

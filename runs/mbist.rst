@@ -130,3 +130,5 @@ Not checked
 Run again on the final netlists of top-l and angle-i (``make mbist-sim``): 44 of 44 macros pass, and the stuck-bit run reports ``u_angle2.u_bank5.g_macro.macro`` failing and the other 43 passing.
 
 Run again on the final netlists of top-m and angle-i (``make mbist-sim``): 44 of 44 macros pass, and the stuck-bit run reports ``u_angle2.u_bank5.g_macro.macro`` failing and the other 43 passing.
+
+Run again in the clean checkout of run clean-a (commit 3649e4b), as a part of ``make signoff``, on its final netlists, which are byte for byte those of top-m and angle-i: 44 of 44 macros pass (``mbist: 44 passed, 0 failed``, 270 s), and the stuck-bit run reports ``u_angle2.u_bank5.g_macro.macro`` failing and the other 43 passing (262 s).

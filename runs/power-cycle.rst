@@ -187,3 +187,11 @@ The second run (``make power-cycle``, the normal run on one thread and both nega
   vvp exit 0, wall time 4192 s
 
 Negative runs: ``+release_early`` ended with ``power_cycle: FAIL, 1398 errors`` (``vvp exit 1, wall time 1912 s``), its first error ``error: top flop link[3].u_link.pk_last_q$_DFF_P_, which captures u_angle3.pk_last, went unknown while the rail is off (cycle 35911, 32642.7 ns)``; ``+open_clamp=u_angle1.pk_valid`` ended with ``power_cycle: FAIL, 939 errors`` (``vvp exit 1, wall time 1483 s``), its first error ``error: top flop link[1].u_link.pk_valid_q$_DFF_P_, which captures u_angle1.pk_valid, went unknown while the rail is off (cycle 14124, 12838.3 ns)``. The target's checks on their logs passed.
+
+Run in the clean checkout of run clean-a
+----------------------------------------
+
+``make power-cycle`` ran again as a part of ``make signoff`` in the clean checkout of run clean-a (commit 3649e4b), on its final netlists, which are byte for byte those of top-m and angle-i (``clean-run.rst``).
+The normal run printed the same lines as the second run above and ended with ``power_cycle: PASS`` (``vvp exit 0, wall time 4607 s``).
+``+release_early`` ended with ``power_cycle: FAIL, 1398 errors`` (2,030 s) and ``+open_clamp=u_angle1.pk_valid`` with ``power_cycle: FAIL, 939 errors`` (1,664 s), with the same first errors as above, and the target's checks on their logs passed.
+The generator found the isolation enables of all four links on ``link[0].u_link.isolate_q``, which is the open item on the merged isolation register.

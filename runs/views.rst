@@ -27,7 +27,9 @@ doa_angle_mbist.sdc         153,081      sign-off SDC of mbist
 
 The timing models rest on the fakeram macros' typical-only views for paths through the banks, so their figures there are estimates.
 
-``make views-angle`` was run again in the clean checkout of run clean-a (commit 3649e4b, 2 threads), on the partition ECO database that clean-a rebuilt from an empty build folder, byte for byte angle-i's (``clean-run.rst``); it wrote every view and ended with exit 0. The sizes were not tabled again. ``make views-top`` had not been run there at the time of this record.
+Both views were written again in the clean checkout of run clean-a (commit 3649e4b), from the ECO databases that clean-a rebuilt from an empty build folder, byte for byte those of angle-i and top-m (``clean-run.rst``): ``make views-angle`` and ``make views-top NUM_CORES=2``, each with exit 0.
+Against the views above, the netlists, Liberty models, partition LEF and UPF are byte for byte equal, the GDS files are equal without their date records, the SPEF files differ in ``*DATE`` only, and the mode SDC files in the order of the macros' ``set_timing_derate`` lines.
+The top's LEF differs, see below.
 
 Top ``doa_top``, run top-m (``make views-top``, 2 threads)
 ------------------------------------------------------------
@@ -36,7 +38,7 @@ Top ``doa_top``, run top-m (``make views-top``, 2 threads)
 view                        size (bytes) content
 =========================== ============ ==============================================================
 doa_top.gds                 105,343,148  the ECO stage's GDS, the partition's ECO GDS merged (fakeram cells empty)
-doa_top.lef                 61,948       abstract of the routed top, its obstructions drawn as the L
+doa_top.lef                 59,868       abstract of the routed top, its obstructions drawn as the L (clean-a)
 doa_top_slow.lib            229,593      timing model at SS, 124 output pins without pin capacitance
 doa_top_typical.lib         229,265      timing model at TT
 doa_top_fast.lib            229,111      timing model at FF
@@ -52,3 +54,7 @@ doa_top.upf                 2,308        power intent: VDD, the switchable VDD_A
 =========================== ============ ==============================================================
 
 The top's models time its paths through the partitions on angle-i's views and through the top's fakeram banks on their typical-only views, so those figures are estimates.
+
+The top's LEF of top-m was 61,948 bytes, and its obstructions repeated the L's coordinates three times in each polygon.
+The views read ``DIE_AREA`` from the ECO stage's ``vars.tcl``, and in the working build that file held the flow's settings three times, because the flow's ``vars`` target appends to it each time the rule reruns.
+The clean build's file held them once, and clean-a's LEF (59,868 bytes, in the table) has one polygon for each layer. The rule now deletes the file before the flow writes it.
