@@ -32,5 +32,6 @@ top-m     doa_top    ECO, sign-off    +13.5      0          +6.8         0      
 top-g's figures are the flow's final report (flow SDC); top-h's and angle-h's are the sign-off command's on the ECO stage's database; top-j's are the ECO stage's own check on the sign-off SDCs, since sign-off has not run on it. angle-g and top-i, which had the same base databases as angle-h and top-j, are described in ``closure.rst``, and so are angle-i and top-k, the ECO stages that were run again on the base databases of angle-h and top-j. angle-i's area is the sign-off command's cell and macro area (52.86% of the core). top-k's and top-l's figures are the ECO stage's own check on the sign-off SDCs (top-l's hold is scan's; func reads +6.7 ps). top-m's are the sign-off command's (SIGNOFF PASS); its area is the standard cells' (macros and partitions: 137,516 um2).
 
 Records: ``angle-place.rst`` and ``angle-route.rst`` for the partition, ``top-synthesis.rst``, ``top-place.rst`` and ``top-route.rst`` for the top.
-``closure.rst`` holds the closure rounds from angle-g and top-i on, and ``clean-run.rst`` the clean ``make signoff`` run clean-a, which rebuilt both levels at the pinned thread counts and reproduced angle-i's and top-m's files byte for byte; it is not a row of its own, since its figures are theirs.
+``closure.rst`` holds the closure rounds from angle-g and top-i on, and ``clean-run.rst`` the clean ``make signoff`` run clean-a of release 1.0 (commit 3649e4b), which rebuilt both levels at the pinned thread counts, reproduced angle-i's and top-m's files byte for byte and passed sign-off, the release runs and every own check; it is not a row of its own, since its figures are theirs.
+``mutants.rst`` records run mutants-a, the bench's BIST length check after the release and the mutants that still survive, and ``views.rst`` the hand-off views.
 The DRC count is the router's; the sign-off deck's result is in each record.

@@ -6,9 +6,9 @@ Four placed copies of one hardened partition, `doa_angle`, hold the channel vect
 
 ![routed top doa_top with its four partitions](runs/doa_top_route.png)
 
-Both levels pass the sign-off command at the requirements' targets: `doa_angle` on run angle-i (SIGNOFF PASS, 28 checks passed, 52.9% routed utilization) and `doa_top` on run top-m (SIGNOFF PASS, 29 checks passed: setup +13.5 ps at SS, hold +6.8 ps at FF, DRC and LVS clean, drop 1.40% on VDD), both recorded with `--record` in `runs/signoff.csv`. `signoff run --release` passed on both (doa_angle 29 checks, doa_top 30 checks). The project's own checks pass on both final databases: flat timing, scan shift, domains, channels, SLVT share, routed floorplan, memory BIST and the power-cycle simulation of the final netlists. Release 1.0 has not been declared: `make signoff` from a clean checkout (run clean-a, commit 3649e4b, `runs/clean-run.rst`) has rebuilt both levels, and every stage's database, netlist and SPEF is byte for byte that of angle-i and top-m, and its partition sign-off, flat timing, domains, channels, SLVT and scan checks pass with angle-i's and top-m's figures, but its top sign-off, memory BIST and power-cycle simulation had not ended at this commit. `signoff/pending` holds one open item of the project's own, the merged isolation register of the links.
+Release 1.0 is commit 3649e4b. `make signoff SIGNOFF_ARGS=--record`, run on a clean checkout of it with an empty build folder (run clean-a, `runs/clean-run.rst`), rebuilt both levels and gave SIGNOFF PASS for `doa_angle` (27 checks passed, 52.9% routed utilization) and for `doa_top` (28 checks passed: setup +13.5 ps at SS, hold +6.8 ps at FF, DRC and LVS clean, drop 1.40% on VDD), and every own check passed: flat timing, scan shift at both levels, domains, channels, SLVT share at both levels, the routed floorplan, memory BIST, the power-cycle simulation of the final netlists and the drop maps. `signoff run --release` then passed on both levels in the same checkout (doa_angle 28 checks, doa_top 29 checks), and `make views` wrote every hand-off view there. The target was invoked three times on the same build folder, because the first invocation was stopped with the machine's processes and in the second the top's `levels` check failed while a release run of the partition was under way in the same folder; the record gives each invocation's verdicts. Nothing of the sign-off command is open. `signoff/pending` holds one open item of the project's own: synthesis merges the four links' isolation registers into one, where the specification places one beside each link's clamps.
 
-The figures below come from runs angle-i and top-m, the ECO stages run again at commits 8c7fcc2 (partition) and 9741420 (top) on the routed databases of runs angle-h and top-j, which were rebuilt from an empty build folder at commit 59a1b78 stage by stage (`runs/closure.rst`); run clean-a, one `make signoff` from a clean checkout at commit 3649e4b, built the same files byte for byte at every stage, the ECO stages of both levels included (`runs/clean-run.rst`). Rows that name an older run were not measured again.
+The figures below come from run clean-a. Every database, netlist and SPEF that it built is byte for byte that of runs angle-i and top-m, the ECO stages run at commits 8c7fcc2 (partition) and 9741420 (top) on the routed databases of runs angle-h and top-j (`runs/closure.rst`), so its figures are theirs. After release 1.0, the bench gained a lower bound on the length of a BIST run (commit 17e8c5d, `runs/mutants.rst`), which catches three more mutants; the RTL, constraints and flow are those of the release.
 
 ## Targets and results
 
@@ -16,28 +16,28 @@ Figures that involve the fakeram macros rest on their typical-only views and are
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clk_core, partition | 1.1 GHz (0.909 ns) at SS, 0.63 V, 100 C, every mode, SS, TT and FF | setup +4.3 ps, hold +7.8 ps, worst over func, scan and mbist at SS, TT and FF | sign-off, angle-i |
-| clk_core, top | as above | setup +13.5 ps (func, SS), hold +6.8 ps (scan, FF), worst over func, angle_off, scan and mbist at SS, TT and FF | sign-off, top-m |
-| slew, capacitance | within the kit's limits at SS, TT and FF | none over at either level; clock slew at TT at most 53.8 ps against 60 ps at the top | sign-off, angle-i and top-m |
-| flat timing | both levels together | setup +4.3 ps, hold +23.2 ps at SS; setup +194.1 ps, hold +9.0 ps at FF | `make flat-timing`, angle-i and top-m |
-| top static drop | at most 2.0% | VDD 1.40%, VDD_ANG 1.15%, VSS 1.26% on the dense-scene frame (estimate: fakeram views) | sign-off ir, top-m |
-| top power | | 205.1 mW on the dense-scene frame at TT, 191.1 mW of it in the macros at their specified figures (estimate) | sign-off power, top-m |
+| clk_core, partition | 1.1 GHz (0.909 ns) at SS, 0.63 V, 100 C, every mode, SS, TT and FF | setup +4.3 ps, hold +7.8 ps, worst over func, scan and mbist at SS, TT and FF | sign-off, clean-a |
+| clk_core, top | as above | setup +13.5 ps (func, SS), hold +6.8 ps (scan, FF), worst over func, angle_off, scan and mbist at SS, TT and FF | sign-off, clean-a |
+| slew, capacitance | within the kit's limits at SS, TT and FF | none over at either level; clock slew at TT at most 53.8 ps against 60 ps at the top | sign-off, clean-a |
+| flat timing | both levels together | setup +4.3 ps, hold +23.2 ps at SS; setup +194.1 ps, hold +9.0 ps at FF | `make flat-timing`, clean-a |
+| top static drop | at most 2.0% | VDD 1.40%, VDD_ANG 1.15%, VSS 1.26% on the dense-scene frame (estimate: fakeram views) | sign-off ir, clean-a |
+| top power | | 205.1 mW on the dense-scene frame at TT, 191.1 mW of it in the macros at their specified figures (estimate) | sign-off power, clean-a |
 | detection time | at most 768 cycles | 768 (`FIGURE detection_cycles`) | bench `+test=workload` |
-| mutants | 85% of 30 caught, 70% of 20 in control | partition 27 of 30, 19 of 20 (angle-i); top 28 of 30, 17 of 20 (top-m) | sign-off (bench) |
-| coverage | 90% of lines and branches | partition 98.9% lines, 98.1% branches (angle-i); top 99.5%, 99.2% (top-m) | sign-off (bench) |
-| partition cells | about 26,000 | 32,269 after synthesis at LANES 4 | sign-off, angle-i |
-| partition utilization | at most 53% routed | 52.9% (sign-off 52.86%) | `make check-floorplan-routed`, angle-i |
-| partition static drop | at most 0.4% | 0.38% (estimate: fakeram views) | sign-off ir, angle-i |
-| partition power | | 46.2 mW on the dense-scene frame, macros at the specified figures (estimate) | sign-off power, angle-i |
-| channels | at most 12 um | 11.976, 12.000, 11.964 um | `make check-channels`, top-m |
-| clamps | every partition output through its clamp before any top cell | 292 of 292 (73 per copy) | `make check-domains`, top-m |
-| SLVT share | at most 32% | partition 15.1%, top 4.23%, routed | `scripts/check_slvt.py`, angle-i and top-m |
+| mutants | 85% of 30 caught, 70% of 20 in control | partition 27 of 30, 19 of 20; top 28 of 30, 17 of 20 (clean-a). With the bench after the release, 29 of 30 at both levels, and 19 of 20 (partition) and 17 of 20 (top) in control (mutants-a) | sign-off (bench) |
+| coverage | 90% of lines and branches | partition 98.9% lines, 98.1% branches; top 99.5%, 99.2% | sign-off (bench), clean-a |
+| partition cells | about 26,000 | 32,269 after synthesis at LANES 4 | sign-off, clean-a |
+| partition utilization | at most 53% routed | 52.9% (sign-off 52.86%) | `make check-floorplan-routed`, clean-a |
+| partition static drop | at most 0.4% | 0.38% (estimate: fakeram views) | sign-off ir, clean-a |
+| partition power | | 46.2 mW on the dense-scene frame, macros at the specified figures (estimate) | sign-off power, clean-a |
+| channels | at most 12 um | 11.976, 12.000, 11.964 um | `make check-channels`, clean-a |
+| clamps | every partition output through its clamp before any top cell | 292 of 292 (73 per copy) | `make check-domains`, clean-a |
+| SLVT share | at most 32% | partition 15.1%, top 4.23%, routed | `scripts/check_slvt.py`, clean-a |
 | cube latency | beat to bank write within 5 cycles | 4 cycles (E0 to E4), held by an RTL assertion | bench |
-| gate simulation | bench on the synthesis and final netlists from three initial states | passes at both levels (24 of 24 runs at the top) | sign-off gatesim, angle-i and top-m |
-| DRC, LVS | clean | clean at both levels (the partition's DRC on 73 of 361 windows, as the command samples) | sign-off, angle-i and top-m |
-| scan | every chain shifts | partition: 4 chains, 4,753 scan flops, shift clean (angle-i); top: 20 chains, 23,222 scan flops, shift clean, both negative inputs rejected (top-m with angle-i) | `make scan-shift-angle`, `make scan-shift-top` |
-| memory BIST | all 44 macros pass on the final netlists | 44 of 44, and 43 of 44 with a stuck bit planted in `u_angle2.u_bank5` | `make mbist-sim`, top-m with angle-i |
-| power cycle | no X from the partitions reaches a top flop | passes on the final netlists: 4,014 top flops watched, 0 clamp outputs off 0 under isolation, 52 points in 4 frames equal to the model's; both negative inputs fail | `make power-cycle`, top-m with angle-i |
+| gate simulation | bench on the synthesis and final netlists from three initial states | passes at both levels (24 of 24 runs at the top) | sign-off gatesim, clean-a |
+| DRC, LVS | clean | clean at both levels (DRC on 73 of the partition's 361 windows and 464 of the top's 2,320, as the command samples) | sign-off, clean-a |
+| scan | every chain shifts | partition: 4 chains, 4,753 scan flops, shift clean; top: 20 chains, 23,222 scan flops, shift clean; the negative inputs rejected at both levels | `make scan-shift-angle`, `make scan-shift-top`, clean-a |
+| memory BIST | all 44 macros pass on the final netlists | 44 of 44, and 43 of 44 with a stuck bit planted in `u_angle2.u_bank5` | `make mbist-sim`, clean-a |
+| power cycle | no X from the partitions reaches a top flop | passes on the final netlists: 4,014 top flops watched, 0 clamp outputs off 0 under isolation, 52 points in 4 frames equal to the model's; both negative inputs fail | `make power-cycle`, clean-a |
 
 ## Lane count
 
@@ -84,5 +84,5 @@ The test command, which CI runs from a clean checkout, is
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the model's self-tests and case check, the four-state reset check and the SLVT check with their negative inputs, the partition flow through placement with its constraint and supply checks, `signoff run --early` on both levels, and the floorplan check with its negative inputs.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each and the own checks on the final databases. Its parts run side by side (`SIGNOFF_JOBS`, default 4), each once the stages that it reads are built, so the partition's ECO stage and sign-off run while the top is built. Each stage's thread count is pinned in the Makefile (partition 8, its ECO stage 7; top 7, its ECO stage 14), because the detailed router's result depends on the count. It takes about seven hours and runs outside CI.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each and the own checks on the final databases. Its parts run side by side (`SIGNOFF_JOBS`, default 4), each once the stages that it reads are built, so the partition's ECO stage and sign-off run while the top is built. Each stage's thread count is pinned in the Makefile (partition 8, its ECO stage 7; top 7, its ECO stage 14), because the detailed router's result depends on the count. It takes about seven hours and runs outside CI. `signoff run --release` follows it on each level by hand, partition first, because a release compares its figures with `runs/signoff.csv` and cannot be combined with `--record`. Run nothing of the partition's sign-off in the build folder while the top's sign-off runs: the top's `levels` check reads the partition's latest run there, and fails while that run has no report yet.
 The stages can also be run one by one (`make final-angle`, `make abstract-angle`, `make final-top`, `make eco-top`); each stage reruns when the content of its inputs changes. Both levels are signed off on the databases of their ECO stages (`make eco-angle`, `make eco-top`), which repair the routed databases on the sign-off constraints and route them afresh. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the figures. `make views` writes the hand-off views from the ECO stages' databases into build/views. `make cases` regenerates the bench cases, and `make pictures` the layout pictures in runs/.
