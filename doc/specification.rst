@@ -288,6 +288,11 @@ State changes between IDLE, RUNNING and DRAIN happen only between frames at the 
 
 Each partition output bit passes a kit AND cell in the wrapper ``iso_clamp`` in the top, whose other input is low while isolation is on, so the clamp value is 0.
 Each partition's link registers the sequencer's isolation next to its clamps, so a clamp follows the sequencer one cycle later. The sequencer's steps last many cycles, so the extra cycle changes no order of events.
+The four link registers hold the same value, and synthesis merges equal registers, so each carries a keep attribute.
+Each register (``link[k].u_link.isolate_q``) is a non-scan flop placed beside its link's clamps.
+It drives the 69 functional clamps of its link through buffers and inverters only, and the 4 chain-output clamps through one test-mode AND gate of its own, and no cell on these paths serves another link.
+The registers stay off the scan chains, because in test mode they release the clamps through which the partition chains pass.
+Release 1.0 has one merged register for all four links; release 1.1 has the four registers.
 ``pwr_ang_req`` is driven from a register next to its pin, one cycle after the sequencer's request.
 In test mode ``pwr_ang_req`` is forced high by a kept OR cell, and isolation is released only while ``pwr_ang_ack`` is high.
 
