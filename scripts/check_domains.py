@@ -2,10 +2,11 @@
 import argparse
 import re
 import sys
+from collections import Counter, defaultdict
 from fnmatch import fnmatchcase
 from pathlib import Path
 
-from scan_shift import AND2, BUFFER, CLAMP, CheckError, read_config, read_design, trace_chain
+from scan_shift import AND2, BUFFER, CLAMP, INVERTER, SEQUENTIAL, CheckError, read_config, read_design, trace_chain
 
 REPEATER_KINDS = {'buffer', 'inverter'}
 
@@ -25,7 +26,7 @@ def isolation_source(module, bit):
     return None, None
 
 
-def check_clamps(design, partitions, partition_module):
+def check_clamps(design, partitions, partition_module, clamps):
     problems = []
     root = design.module(())
     outputs = [(port, len(bits)) for port, (direction, bits) in design.modules[partition_module].ports.items()
@@ -59,11 +60,140 @@ def check_clamps(design, partitions, partition_module):
                     problems.append(f'clamp {cell} has no isolation enable from a top cell')
                     continue
                 enables.add(source)
+                clamps[instance].append((cell, port == 'scan_out'))
                 clamped += 1
         total = sum(width for _, width in outputs)
         print(f'{instance}: {clamped} of {total} output bits drive exactly one clamp')
     names = sorted(root.net_names.get(bit, str(bit)) for bit in enables)
     print(f'isolation enables behind the buffers: {", ".join(names) or "none"}')
+    return problems
+
+
+def reaches_port(module, bit, port):
+    for _ in range(64):
+        driver = module.driver.get(bit)
+        if driver is None:
+            return False
+        cell, pin, _ = driver
+        if cell is None:
+            return pin == port
+        if not BUFFER.match(module.cell_type(cell)):
+            return False
+        bit = module.pin_bit(cell, 'A')
+    return False
+
+
+class EnablePath:
+    def __init__(self):
+        self.register = None
+        self.gate = None
+        self.repeaters = []
+        self.error = None
+
+
+def trace_enable(module, bit):
+    """the register behind a clamp enable, through repeaters and at most one test-mode gate"""
+    path = EnablePath()
+    seen = set()
+    while bit is not None and bit not in seen:
+        seen.add(bit)
+        driver = module.driver.get(bit)
+        if driver is None:
+            path.error = 'come from an undriven net'
+            return path
+        cell, pin, _ = driver
+        if cell is None:
+            path.error = f'end at the port {pin}, not at a register'
+            return path
+        type_name = module.cell_type(cell)
+        if BUFFER.match(type_name) or INVERTER.match(type_name):
+            path.repeaters.append(cell)
+            bit = module.pin_bit(cell, 'A')
+        elif AND2.match(type_name):
+            if path.gate is not None:
+                path.error = f'pass two gates, {path.gate} and {cell}'
+                return path
+            inputs = [name for name in ('A', 'B') if reaches_port(module, module.pin_bit(cell, name), 'test_mode')]
+            if len(inputs) != 1:
+                path.error = f'pass {type_name} {cell} with {len(inputs)} inputs buffered from test_mode, not one'
+                return path
+            path.gate = cell
+            bit = module.pin_bit(cell, 'B' if inputs == ['A'] else 'A')
+        elif SEQUENTIAL.match(type_name):
+            path.register = cell
+            return path
+        else:
+            path.error = f'end at {type_name} {cell}, not at a register'
+            return path
+    path.error = 'come from an unconnected pin or a loop'
+    return path
+
+
+def check_isolation(design, partitions, clamps):
+    problems = []
+    root = design.module(())
+    paths = {}
+    served = defaultdict(set)
+    for instance in partitions:
+        for cell, _ in clamps[instance]:
+            path = trace_enable(root, root.pin_bit(cell, 'B'))
+            paths[cell] = path
+            for repeater in path.repeaters + ([path.gate] if path.gate else []):
+                served[repeater].add(instance)
+
+    for instance in partitions:
+        link = int(instance[len('u_angle'):])
+        expected = f'link[{link}].u_link.isolate_q'
+        # a synthesis suffix such as $_SDFF_PN1_ may follow the register name
+        named = re.compile(re.escape(expected) + r'(?!\w)')
+
+        # register and gate of each clamp
+        errors = defaultdict(list)
+        registers = Counter()
+        gates = Counter()
+        direct = 0
+        for cell, chain_output in clamps[instance]:
+            path = paths[cell]
+            if path.error:
+                errors[path.error].append(cell)
+                continue
+            registers[path.register] += 1
+            if chain_output and path.gate is None:
+                errors['pass no test-mode gate'].append(cell)
+            elif not chain_output and path.gate is not None:
+                errors[f'pass the gate {path.gate}'].append(cell)
+            elif chain_output:
+                gates[path.gate] += 1
+            else:
+                direct += 1
+
+        total = len(clamps[instance])
+        for error, cells in errors.items():
+            problems.append(f'{instance}: {len(cells)} clamp enables {error}, first {cells[0]}')
+        if len(registers) > 1:
+            problems.append(f'{instance}: clamp enables reach {len(registers)} registers, not one')
+        for register, count in sorted(registers.items()):
+            if not named.match(register):
+                problems.append(f'{instance}: {count} of {total} clamp enables reach the register {register}, not {expected}')
+        if len(gates) > 1:
+            problems.append(f'{instance}: chain-output clamps pass {len(gates)} test-mode gates, not one')
+
+        # cells shared with other links
+        shared = defaultdict(list)
+        for repeater in sorted({cell for clamp, _ in clamps[instance] for cell in paths[clamp].repeaters}):
+            others = served[repeater] - {instance}
+            if others:
+                shared[tuple(sorted(others))].append(repeater)
+        for gate in sorted(gates):
+            others = served[gate] - {instance}
+            if others:
+                problems.append(f'{instance}: the test-mode gate {gate} also serves clamps of {", ".join(sorted(others))}')
+        for others, cells in shared.items():
+            problems.append(f'{instance}: {len(cells)} repeaters on its enables also serve clamps of {", ".join(others)}, '
+                            f'first {cells[0]}')
+
+        print(f'{instance}: {sum(registers.values())} of {total} clamp enables from {", ".join(sorted(registers)) or "no register"}, '
+              f'{direct} without a gate and {sum(gates.values())} through {", ".join(sorted(gates)) or "no test-mode gate"}')
     return problems
 
 
@@ -160,7 +290,9 @@ def main():
             raise CheckError(f'unexpected partition instance names {partitions}')
         print(f'partitions: {", ".join(partitions)}')
 
-        problems = check_clamps(design, partitions, args.partition_module)
+        clamps = defaultdict(list)
+        problems = check_clamps(design, partitions, args.partition_module, clamps)
+        problems += check_isolation(design, partitions, clamps)
         problems += check_chains(design, partitions, args.partition_module, top_chains)
     except (OSError, ValueError, KeyError, IndexError, CheckError) as error:
         print(f'error: {error}')

@@ -24,10 +24,12 @@ module doa_top (clk_core, clk_reg, pwr_ang_ack, scan_en, scan_in, scan_out, test
  wire _04101_;
  wire _04133_;
  wire _07191_;
- wire _21251_;
+ wire _09100_;
  wire net100;
  wire net101;
  wire net102;
+ wire net105;
+ wire net106;
  wire \link[0].u_link.bist_fail[0] ;
  wire \link[0].u_link.bist_fail[1] ;
  wire \link[0].u_link.pk_valid ;
@@ -68,7 +70,15 @@ module doa_top (clk_core, clk_reg, pwr_ang_ack, scan_en, scan_in, scan_out, test
  wire \link[3].u_link.clamped[0] ;
  wire \link[3].u_link.clamped[1] ;
  wire \link[3].u_link.clamped[67] ;
+ wire \link[2].u_link.isolate_q ;
  wire \link[0].u_link.u_clamp.enable ;
+ wire \link[1].u_link.u_clamp.enable ;
+ wire \link[2].u_link.u_clamp.enable ;
+ wire \link[3].u_link.u_clamp.enable ;
+ wire \link[0].u_link.u_scan_clamp.enable ;
+ wire \link[1].u_link.u_scan_clamp.enable ;
+ wire \link[2].u_link.u_scan_clamp.enable ;
+ wire \link[3].u_link.u_scan_clamp.enable ;
  wire scan_gated_16;
  wire scan_gated_17;
  wire scan_gated_18;
@@ -88,15 +98,38 @@ module doa_top (clk_core, clk_reg, pwr_ang_ack, scan_en, scan_in, scan_out, test
     .Y(scan_gated_16));
  INVx1_ASAP7_75t_R _32436_ (.A(_00657_),
     .Y(_07191_));
- NAND2x1_ASAP7_75t_R _32434_ (.A(_04090_),
-    .B(test_mode),
-    .Y(_21251_));
- OA21x2_ASAP7_75t_R _32435_ (.A1(_00657_),
-    .A2(test_mode),
-    .B(_21251_),
-    .Y(\link[0].u_link.u_clamp.enable ));
- BUFx4_ASAP7_75t_R wire100 (.A(\link[0].u_link.u_clamp.enable ),
+ DFFHQNx3_ASAP7_75t_L \link[0].u_link.isolate_q$_SDFF_PN1_  (.CLK(clk_core),
+    .D(_07191_),
+    .QN(\link[0].u_link.u_clamp.enable ));
+ AND2x2_ASAP7_75t_R _32805_ (.A(test_mode),
+    .B(\link[0].u_link.u_clamp.enable ),
+    .Y(\link[0].u_link.u_scan_clamp.enable ));
+ DFFHQNx3_ASAP7_75t_L \link[1].u_link.isolate_q$_SDFF_PN1_  (.CLK(clk_core),
+    .D(_07191_),
+    .QN(\link[1].u_link.u_clamp.enable ));
+ BUFx4_ASAP7_75t_R wire100 (.A(\link[1].u_link.u_clamp.enable ),
     .Y(net100));
+ AND2x2_ASAP7_75t_R _32806_ (.A(net100),
+    .B(test_mode),
+    .Y(\link[1].u_link.u_scan_clamp.enable ));
+ DFFHQx4_ASAP7_75t_L \link[2].u_link.isolate_q$_SDFF_PN1_  (.CLK(clk_core),
+    .D(_07191_),
+    .Q(\link[2].u_link.isolate_q ));
+ INVx2_ASAP7_75t_R _32807_ (.A(\link[2].u_link.isolate_q ),
+    .Y(\link[2].u_link.u_clamp.enable ));
+ AND2x2_ASAP7_75t_R _32808_ (.A(test_mode),
+    .B(\link[2].u_link.u_clamp.enable ),
+    .Y(\link[2].u_link.u_scan_clamp.enable ));
+ DFFHQNx3_ASAP7_75t_L \link[3].u_link.isolate_q$_SDFF_PN1_  (.CLK(clk_core),
+    .D(_07191_),
+    .QN(_09100_));
+ BUFx4_ASAP7_75t_R wire105 (.A(_09100_),
+    .Y(\link[3].u_link.u_clamp.enable ));
+ AND2x2_ASAP7_75t_R _32809_ (.A(test_mode),
+    .B(\link[3].u_link.u_clamp.enable ),
+    .Y(net105));
+ BUFx2_ASAP7_75t_R wire106 (.A(net105),
+    .Y(\link[3].u_link.u_scan_clamp.enable ));
  SDFHx1_ASAP7_75t_L \link[0].u_link.pk_valid_q$_DFF_P_  (.CLK(clk_core),
     .D(\link[0].u_link.clamped[67] ),
     .QN(_04099_),
@@ -161,16 +194,16 @@ module doa_top (clk_core, clk_reg, pwr_ang_ack, scan_en, scan_in, scan_out, test
     .B(\link[0].u_link.u_clamp.enable ),
     .Y(\link[0].u_link.clamped[67] ));
  AND2x2_ASAP7_75t_R \link[0].u_link.u_scan_clamp.g_bit[0].u_and  (.A(\link[0].u_link.scan_out[0] ),
-    .B(\link[0].u_link.u_clamp.enable ),
+    .B(\link[0].u_link.u_scan_clamp.enable ),
     .Y(scan_out[0]));
  AND2x2_ASAP7_75t_R \link[0].u_link.u_scan_clamp.g_bit[1].u_and  (.A(\link[0].u_link.scan_out[1] ),
-    .B(\link[0].u_link.u_clamp.enable ),
+    .B(\link[0].u_link.u_scan_clamp.enable ),
     .Y(scan_out[1]));
  AND2x2_ASAP7_75t_R \link[0].u_link.u_scan_clamp.g_bit[2].u_and  (.A(\link[0].u_link.scan_out[2] ),
-    .B(\link[0].u_link.u_clamp.enable ),
+    .B(\link[0].u_link.u_scan_clamp.enable ),
     .Y(scan_out[2]));
  AND2x2_ASAP7_75t_R \link[0].u_link.u_scan_clamp.g_bit[3].u_and  (.A(\link[0].u_link.scan_out[3] ),
-    .B(\link[0].u_link.u_clamp.enable ),
+    .B(\link[0].u_link.u_scan_clamp.enable ),
     .Y(scan_out[3]));
  doa_angle u_angle1 (.bist_fail({\link[1].u_link.bist_fail[1] ,
     \link[1].u_link.bist_fail[0] }),
@@ -187,25 +220,25 @@ module doa_top (clk_core, clk_reg, pwr_ang_ack, scan_en, scan_in, scan_out, test
     \link[1].u_link.scan_out[0] }),
     .test_mode(test_mode));
  AND2x2_ASAP7_75t_R \link[1].u_link.u_clamp.g_bit[0].u_and  (.A(\link[1].u_link.bist_fail[0] ),
-    .B(\link[0].u_link.u_clamp.enable ),
+    .B(net100),
     .Y(\link[1].u_link.clamped[0] ));
  AND2x2_ASAP7_75t_R \link[1].u_link.u_clamp.g_bit[1].u_and  (.A(\link[1].u_link.bist_fail[1] ),
-    .B(\link[0].u_link.u_clamp.enable ),
+    .B(net100),
     .Y(\link[1].u_link.clamped[1] ));
  AND2x2_ASAP7_75t_R \link[1].u_link.u_clamp.g_bit[67].u_and  (.A(\link[1].u_link.pk_valid ),
-    .B(\link[0].u_link.u_clamp.enable ),
+    .B(net100),
     .Y(\link[1].u_link.clamped[67] ));
  AND2x2_ASAP7_75t_R \link[1].u_link.u_scan_clamp.g_bit[0].u_and  (.A(\link[1].u_link.scan_out[0] ),
-    .B(\link[0].u_link.u_clamp.enable ),
+    .B(\link[1].u_link.u_scan_clamp.enable ),
     .Y(scan_out[4]));
  AND2x2_ASAP7_75t_R \link[1].u_link.u_scan_clamp.g_bit[1].u_and  (.A(\link[1].u_link.scan_out[1] ),
-    .B(\link[0].u_link.u_clamp.enable ),
+    .B(\link[1].u_link.u_scan_clamp.enable ),
     .Y(scan_out[5]));
  AND2x2_ASAP7_75t_R \link[1].u_link.u_scan_clamp.g_bit[2].u_and  (.A(\link[1].u_link.scan_out[2] ),
-    .B(\link[0].u_link.u_clamp.enable ),
+    .B(\link[1].u_link.u_scan_clamp.enable ),
     .Y(scan_out[6]));
  AND2x2_ASAP7_75t_R \link[1].u_link.u_scan_clamp.g_bit[3].u_and  (.A(\link[1].u_link.scan_out[3] ),
-    .B(\link[0].u_link.u_clamp.enable ),
+    .B(\link[1].u_link.u_scan_clamp.enable ),
     .Y(scan_out[7]));
  doa_angle u_angle2 (.bist_fail({\link[2].u_link.bist_fail[1] ,
     \link[2].u_link.bist_fail[0] }),
@@ -222,25 +255,25 @@ module doa_top (clk_core, clk_reg, pwr_ang_ack, scan_en, scan_in, scan_out, test
     \link[2].u_link.scan_out[0] }),
     .test_mode(test_mode));
  AND2x2_ASAP7_75t_R \link[2].u_link.u_clamp.g_bit[0].u_and  (.A(\link[2].u_link.bist_fail[0] ),
-    .B(net100),
+    .B(\link[2].u_link.u_clamp.enable ),
     .Y(\link[2].u_link.clamped[0] ));
  AND2x2_ASAP7_75t_R \link[2].u_link.u_clamp.g_bit[1].u_and  (.A(\link[2].u_link.bist_fail[1] ),
-    .B(net100),
+    .B(\link[2].u_link.u_clamp.enable ),
     .Y(\link[2].u_link.clamped[1] ));
  AND2x2_ASAP7_75t_R \link[2].u_link.u_clamp.g_bit[67].u_and  (.A(\link[2].u_link.pk_valid ),
-    .B(net100),
+    .B(\link[2].u_link.u_clamp.enable ),
     .Y(\link[2].u_link.clamped[67] ));
  AND2x2_ASAP7_75t_R \link[2].u_link.u_scan_clamp.g_bit[0].u_and  (.A(\link[2].u_link.scan_out[0] ),
-    .B(net100),
+    .B(\link[2].u_link.u_scan_clamp.enable ),
     .Y(scan_out[8]));
  AND2x2_ASAP7_75t_R \link[2].u_link.u_scan_clamp.g_bit[1].u_and  (.A(\link[2].u_link.scan_out[1] ),
-    .B(net100),
+    .B(\link[2].u_link.u_scan_clamp.enable ),
     .Y(net101));
  AND2x2_ASAP7_75t_R \link[2].u_link.u_scan_clamp.g_bit[2].u_and  (.A(\link[2].u_link.scan_out[2] ),
-    .B(net100),
+    .B(\link[2].u_link.u_scan_clamp.enable ),
     .Y(scan_out[10]));
  AND2x2_ASAP7_75t_R \link[2].u_link.u_scan_clamp.g_bit[3].u_and  (.A(\link[2].u_link.scan_out[3] ),
-    .B(net100),
+    .B(\link[2].u_link.u_scan_clamp.enable ),
     .Y(scan_out[11]));
  doa_angle u_angle3 (.bist_fail({\link[3].u_link.bist_fail[1] ,
     \link[3].u_link.bist_fail[0] }),
@@ -257,25 +290,25 @@ module doa_top (clk_core, clk_reg, pwr_ang_ack, scan_en, scan_in, scan_out, test
     \link[3].u_link.scan_out[0] }),
     .test_mode(test_mode));
  AND2x2_ASAP7_75t_R \link[3].u_link.u_clamp.g_bit[0].u_and  (.A(\link[3].u_link.bist_fail[0] ),
-    .B(net100),
+    .B(\link[3].u_link.u_clamp.enable ),
     .Y(\link[3].u_link.clamped[0] ));
  AND2x2_ASAP7_75t_R \link[3].u_link.u_clamp.g_bit[1].u_and  (.A(\link[3].u_link.bist_fail[1] ),
-    .B(net100),
+    .B(\link[3].u_link.u_clamp.enable ),
     .Y(\link[3].u_link.clamped[1] ));
  AND2x2_ASAP7_75t_R \link[3].u_link.u_clamp.g_bit[67].u_and  (.A(\link[3].u_link.pk_valid ),
-    .B(net100),
+    .B(\link[3].u_link.u_clamp.enable ),
     .Y(\link[3].u_link.clamped[67] ));
  AND2x2_ASAP7_75t_R \link[3].u_link.u_scan_clamp.g_bit[0].u_and  (.A(\link[3].u_link.scan_out[0] ),
-    .B(net100),
+    .B(\link[3].u_link.u_scan_clamp.enable ),
     .Y(scan_out[12]));
  AND2x2_ASAP7_75t_R \link[3].u_link.u_scan_clamp.g_bit[1].u_and  (.A(\link[3].u_link.scan_out[1] ),
-    .B(net100),
+    .B(\link[3].u_link.u_scan_clamp.enable ),
     .Y(scan_out[13]));
  AND2x2_ASAP7_75t_R \link[3].u_link.u_scan_clamp.g_bit[2].u_and  (.A(\link[3].u_link.scan_out[2] ),
-    .B(net100),
+    .B(\link[3].u_link.u_scan_clamp.enable ),
     .Y(scan_out[14]));
  AND2x2_ASAP7_75t_R \link[3].u_link.u_scan_clamp.g_bit[3].u_and  (.A(\link[3].u_link.scan_out[3] ),
-    .B(net100),
+    .B(\link[3].u_link.u_scan_clamp.enable ),
     .Y(scan_out[15]));
  BUFx2_ASAP7_75t_R input102 (.A(scan_in[5]),
     .Y(net102));
