@@ -72,3 +72,31 @@ S1   ``+test=power`` passes
 S2   ``+test=backpressure`` passes
 S3   ``+test=workload`` passes, and the model's self-tests with equal elevation powers pass
 ==== =================================================================================================
+
+Isolation change after release 1.0
+----------------------------------
+
+The plan for release 1.1, in which each link's isolation register stands beside its own clamps as a functional ECO on the released top, was read against the requirements and the released project.
+
+==== ========================================================= ======== ======================================================= ===============================================
+id   failing case                                              severity fix                                                     covered by
+==== ========================================================= ======== ======================================================= ===============================================
+E1   New isolation registers stitched into the clk_core        high     the three registers are the same non-scan flop as       scan shift on the ECO database
+     chains would toggle the clamps that partition chains 4             link 0's, they match SCAN_EXCLUDE, and no chain is      (23,222 top scan flops on 20 chains)
+     to 15 pass during shift.                                           touched
+E2   A rule that follows buffers only fails a correct ECO,     high     each link's 73 enables must trace through buffers and   ``make check-domains`` on the ECO database, and
+     and an ECO that keeps the shared test-mode gate leaves             inverters to that link's own register, the 4 chain      as a negative input on release 1.0's final
+     three links' chain clamps on link 0's register.                    outputs through exactly one gate of that link; every    netlist and a reduced netlist with a shared gate
+                                                                        link gets its own gate beside its register
+E3   The top's incremental detailed route stopped once on      high     only the touched nets and the port clock nets are       the ECO stage's own route, open and hold checks;
+     DRT-1231 at an untouched flop, and a later one left a              routed again; on DRT-1231 the nets named lose their     sign-off's routing, parasitics and lvs
+     port branch open.                                                  wires and the route runs again; the stage checks
+                                                                        opens and scan hold at FF
+E4   A clean run of release 1.0 plus the ECO exceeds a         medium   release 1.1's make signoff signs off the partition and  the clean-run record of release 1.1
+     working session.                                                   the ECO configuration only; the partition's release
+                                                                        run follows its sign-off; the clean run may span two
+                                                                        invocations on one build folder
+E5   March C- reads the last word in earlier passes, so a      low      none; mutant top 103 stays a listed survivor            the mutant record
+     planted last-word fault cannot expose the early BIST
+     done of mutant top 103.
+==== ========================================================= ======== ======================================================= ===============================================

@@ -1,5 +1,5 @@
 # memory bist on the final netlists
-MBIST_TOP_NETLIST ?= $(top_signoff)/6_final.v
+MBIST_TOP_NETLIST ?= $(top_final)/6_final.v
 MBIST_ANGLE_NETLIST ?= $(angle_signoff)/6_final.v
 MBIST_WORK ?= build/checks/mbist
 MBIST_SECONDS ?= 1200

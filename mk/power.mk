@@ -27,8 +27,8 @@ kit_cell_libs = $(foreach vt,L R SL,$(addprefix $(kit_nldm)/asap7sc7p5t_,AO_$(vt
     SIMPLE_$(vt)VT_$1_nldm_211120.lib.gz SEQ_$(vt)VT_$1_nldm_220123.lib))
 
 flat_work = build/flat_timing
-flat_top_netlist = $(top_signoff)/6_final.v
-flat_top_spef = $(top_signoff)/6_final.spef
+flat_top_netlist = $(top_final)/6_final.v
+flat_top_spef = $(top_final)/6_final.spef
 flat_block_netlist = $(angle_signoff)/6_final.v
 flat_block_spef = $(angle_signoff)/6_final.spef
 flat_sdc = constraints/doa_top/func.sdc
@@ -56,7 +56,7 @@ flat-timing:
 # supply drop maps
 # The drop is drawn against the typical corner's supply, at which [power] runs,
 # on the dense-scene frame. The run names go into the titles.
-ir_run = build/signoff/doa_top
+ir_run = build/signoff/doa_top-iso
 ir_angle_run = build/signoff/doa_angle
 ir_maps = build/ir_maps
 ir_supply = 0.7
@@ -96,7 +96,7 @@ pictures:
 	! LAYOUT_ODB=$(picture_work)/missing.odb LAYOUT_DUMP=$(picture_work)/missing.txt \
 	    $(layout_dump) > $(picture_work)/negative.log 2>&1
 	grep -q 'missing database $(picture_work)/missing.odb' $(picture_work)/negative.log
-	LAYOUT_ODB=$(top_signoff)/6_final.odb LAYOUT_DUMP=$(picture_work)/doa_top.txt \
+	LAYOUT_ODB=$(top_final)/6_final.odb LAYOUT_DUMP=$(picture_work)/doa_top.txt \
 	    $(layout_dump) > $(picture_work)/doa_top.log
 	$(layout_png) --run '$(PICTURE_TOP_RUN)' --width 640 $(picture_work)/doa_top.txt $(PICTURE_DIR)/doa_top_route.png
 	LAYOUT_ODB=$(angle_signoff)/6_final.odb LAYOUT_DUMP=$(picture_work)/doa_angle.txt \

@@ -1,5 +1,5 @@
 # power cycle of VDD_ANG on the final netlists
-POWER_CYCLE_TOP_NETLIST ?= $(top_signoff)/6_final.v
+POWER_CYCLE_TOP_NETLIST ?= $(top_final)/6_final.v
 POWER_CYCLE_ANGLE_NETLIST ?= $(angle_signoff)/6_final.v
 POWER_CYCLE_WORK ?= build/checks/power_cycle
 POWER_CYCLE_SECONDS ?= 7200

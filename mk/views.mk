@@ -1,6 +1,6 @@
 # hand-off views
 VIEWS_ANGLE_RESULTS ?= $(angle_signoff)
-VIEWS_TOP_RESULTS ?= $(top_signoff)
+VIEWS_TOP_RESULTS ?= $(top_final)
 VIEWS_DIR ?= build/views
 
 views_work = $(VIEWS_DIR)/work
@@ -108,8 +108,8 @@ views-angle: views-negative $(views_work)/netlist.tcl $(views_work)/mode.tcl
 # constraints of the base variant, as the partition's views are, with the flow
 # variables of the ECO stage, whose partition views are those of the
 # partition's ECO stage.
-views-top: views-negative $(views_work)/netlist.tcl $(views_work)/mode.tcl | $(top_eco_vars)
-	$(call write_views,doa_top,$(VIEWS_TOP_RESULTS),$(top_eco_vars),$(top_results)/6_final.sdc,$(views_top_modes),upf/doa_top.upf,$(VIEWS_DIR))
+views-top: views-negative $(views_work)/netlist.tcl $(views_work)/mode.tcl | $(top_final_vars)
+	$(call write_views,doa_top,$(VIEWS_TOP_RESULTS),$(top_final_vars),$(top_results)/6_final.sdc,$(views_top_modes),upf/doa_top.upf,$(VIEWS_DIR))
 
 # The negative input is a partition database folder that does not exist.
 views-negative: $(views_work)/netlist.tcl $(views_work)/mode.tcl
