@@ -844,49 +844,57 @@ proc iso::route {iterations} {
 
 # The first route of run iso-a left 108 violations in the channel between
 # u_angle1 and u_angle2, each between a rerouted net and an untouched
-# neighbour on the same track, and 50 more iterations cleared none. The
-# neighbours that the violation report names lose their wires too, and the
-# route runs again, at most twice.
-iso::route 24
+# neighbour on the same track. Routing the 50 nets that the report names again
+# ended at the same 108 twice (run iso-b). So every signal net with a pin
+# within 10 um of a violation loses its wire as well, clock nets aside, and
+# the route runs again, at most twice.
+iso::route 8
+set window 10000
 for {set round 1} {[drt::detailed_route_num_drvs] > 0 && $round <= 2} {incr round} {
-    # a clock net is named only where no signal net shares the violation
-    set named {}
+    set boxes {}
     set stream [open $out/iso_drc.rpt]
     foreach line [split [read $stream] \n] {
-        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            continue
-        }
-        set signals {}
-        set clocks {}
-        foreach source [regexp -all -inline {\S+} $sources] {
-            if {![regexp {^net:(.+)$} $source -> name]} {
-                continue
-            }
-            set net [$block findNet $name]
-            if {$net eq "NULL" || [$net isSpecial]} {
-                continue
-            }
-            if {[$net getSigType] eq "CLOCK"} {
-                lappend clocks $name
-            } else {
-                lappend signals $name
-            }
-        }
-        foreach name [expr {[llength $signals] > 0 ? $signals : $clocks}] {
-            dict set named $name 1
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [list [expr {round($x0 * 1000) - $window}] [expr {round($y0 * 1000) - $window}] \
+                               [expr {round($x1 * 1000) + $window}] [expr {round($y1 * 1000) + $window}]]
         }
     }
     close $stream
     set cleared {}
-    foreach name [dict keys $named] {
+    foreach inst [$block getInsts] {
+        if {[$inst isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set inside 0
+        foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+                continue
+            }
+            dict set cleared [$net getName] 1
+        }
+    }
+    foreach name [dict keys $cleared] {
         set net [$block findNet $name]
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        lappend cleared $name
         lappend rerouted $name
     }
-    puts "iso: round $round, [drt::detailed_route_num_drvs] violations, wires of [llength $cleared] named nets removed: $cleared"
+    puts "iso: round $round, [drt::detailed_route_num_drvs] violations in [llength $boxes] places, wires of [dict size $cleared] signal nets with pins near them removed"
     iso::route $::env(DETAILED_ROUTE_END_ITERATION)
 }
 

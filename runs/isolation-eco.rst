@@ -1,0 +1,106 @@
+Isolation ECO: runs iso-a to iso-c
+==================================
+
+Release 1.0's synthesis merged the four links' ``isolate_q`` registers into ``link[0].u_link.isolate_q``.
+Its QN drove all 292 clamp enables through 30 repeaters, and one test-mode gate (``_32805_``, beside the ``test_mode`` pin at the bottom edge) drove the 16 chain-output clamps of all four links through 15 more repeaters around the L.
+Release 1.1 gives each link its own register and gate, as a functional ECO on release 1.0's final top database (``make eco-iso``).
+Its routing has not converged yet, so nothing of release 1.1 is signed off.
+
+RTL patch and synthesis
+-----------------------
+
+``eco/link_isolation.patch`` puts a keep attribute on each link's ``always_ff`` block.
+``make synth-iso`` applies it to a copy of the RTL, synthesizes the copy with the top's settings and compares the netlist with release 1.0's (``scripts/compare_synth.py``)::
+
+                           release 1.0   patched
+    cells                     23438    23375
+    registers                  4222     4225
+    buffers                    1761     1742
+    inverters                  2261     2243
+    unnamed registers            14       14
+    registers added: link[1].u_link.isolate_q, link[2].u_link.isolate_q, link[3].u_link.isolate_q
+    registers removed: none
+
+The four registers come out as ``$_DFF_P_`` with the reset in their D logic, where release 1.0's merged register is ``$_SDFF_PN1_``.
+The other 63 cells of difference are ABC's mapping of unchanged logic.
+The comparison fails, as it must, on release 1.0's netlist against itself.
+This netlist is the ECO configuration's ``files.synth``.
+
+The ECO stage
+-------------
+
+``flow/doa_top/eco_isolation.tcl`` reads release 1.0's final database, SDC and SPEF and writes ``6_1_fill`` of FLOW_VARIANT iso.
+
+1. It finds link 0's register, its D net (``_07321_``) and the tree behind its QN, and fails unless every path of the tree ends on a clamp enable through repeaters and exactly one test-mode gate.
+2. Each new register, the same non-scan DFFHQNx3 under link 0's name with its own link index, takes a run of fill cells at the link's clamp nearest the centroid of its 69 output clamps. Only that fill is removed, and no legalizer runs over the design.
+3. A tree cost decides which link each repeater of the old tree serves. A clamp of another link on a repeater's output costs one move, and a repeater that serves another link than its driver costs a new connection (3) plus one for each 50 um from that link's register. ``place7080`` (43 clamps and ``place7079``) goes to link 1, ``place7078`` (57) to link 2 and ``place7083`` (68 through its branches) to link 3, and link 0 keeps ``place7077`` with its branch. The 26 clamps left on a net of another link move to the nearest net of their own link's tree.
+4. The isolation request reaches the new registers along the channels through BUFx4 feeds every 60 um (two for links 1 and 2, which share them, four for link 3).
+5. Each new register is clocked from the clk_core register-tree leaf whose driver stands nearest (2.5, 3.2 and 15.1 um away).
+6. Each link gets an AND2x2 test-mode gate beside its register, fed from the nearest net of the ``test_mode`` tree, which drives the link's four chain-output clamps. The shared gate and the 18 repeaters that then drive nothing are removed.
+7. Slew and capacitance of the touched nets are checked in every mode, on the placement estimate for those nets and release 1.0's SPEF for the rest, and a driver that misses is sized up.
+8. The wires of the touched nets and of the clock nets from a port are removed and routed incrementally. On DRT-1231 the nets on the named pins lose their wires too.
+9. The stage's own check extracts the result, times it in every mode, and fails on an unrouted net and on a hold miss at FF in scan.
+
+Findings on the way
+-------------------
+
+Setup at the estimate read -44.9 ps in func where release 1.0 reads +15.3 ps.
+The INVx1 that drove link 0's D now drove three more registers up to 237 um away, and the first trial read the new nets with no parasitics at all, because STA drops the backslashes that odb keeps in escaped names and the nets were not found.
+Sized to INVx2, the inverter still gave the farthest D a slew 292 ps over the limit.
+The feeds of step 4 took setup back to +15.2 ps at SS.
+
+After angle_off had been read, the clamp enables stayed at case 0 in every later mode, and no path left an isolation register.
+Each mode now lifts the cases that any mode sets before its SDC is read.
+
+Insertion delay in func (stage log of iso-b)::
+
+                                          SS (ps)   FF (ps)
+    link[0].u_link.isolate_q               557.4     327.5
+    link[1].u_link.isolate_q               572.4     343.0
+    link[2].u_link.isolate_q               573.1     343.2
+    link[3].u_link.isolate_q               585.4     349.2
+    u_sequencer.isolate_reg                548.1     321.6
+
+Routing
+-------
+
+The first detailed route stops after ten minutes with DRT-1231 on ``u_point_unit.u_queue_control.head_reg[23]$_DFFE_PP_/SE``, a flop that the ECO does not touch, and routes clean of it once the wire of its scan-enable net is removed, as in run top-h.
+The route then ends with violations in every run so far:
+
+======= ==================================================================== ============================================
+run     route                                                                result
+======= ==================================================================== ============================================
+iso-a   31 touched nets, the port clock nets and the DRT-1231 net, 64        108 violations (49 shorts on M3), then the
+        iterations                                                           antenna loop stopped on a Tcl error
+iso-b   as iso-a, 24 iterations, then twice the 50 nets that the violation   108 violations after each round, the same
+        report names, 64 iterations                                          nets in the same places
+iso-c   as iso-a, 8 iterations, then every signal net with a pin within 10   not finished when this record was written
+        um of a violation, clock nets aside
+======= ==================================================================== ============================================
+
+The violations lie in the channel between ``u_angle1`` and ``u_angle2`` (x 180 to 200 um, y 120 to 200 um), near the P2-P3 channel and along the horizontal channel where the feeds to link 3 run.
+Each is between a rerouted net and an untouched neighbour on the same track, at intervals of about 4 um, for example::
+
+    Short  net7078 / feed_tree_21_net_5   M3 at x 184.356, y 155.6 to 187.5
+    Short  net7246 / _03355_              M3 at x 186.084, y 163.6 to 195.5
+    Short  net7076 / link[2].u_link.clamped[66]   M3 at x 194.688, y 147.6 to 159.6
+
+Rerouting the named neighbours as well gave the same 108 violations twice, so the guides of the incremental global route put both nets of each pair into a channel column that has no free track, and the detailed route cannot leave it.
+Release 1.0's own ECO stage never met this, because it routed every net afresh from new global routes, which the review of this change rules out for the ECO (finding E3).
+In run iso-a the antenna loop after the route stopped with ``wrong # args: should be "while test command"``, which was not traced; the stage now prints the error's stack if ``repair_antennas`` fails.
+
+Checks on the edited netlist
+----------------------------
+
+The stage writes the edited database before timing (``6_0_iso_edit.odb``), whose connections are final.
+On that database of run iso-c:
+
+- ``make check-domains``: PASS. Each partition's 73 enables come from its own ``link[k].u_link.isolate_q``, 69 without a gate and 4 through ``link[k].u_link.u_scan_clamp.enable_gate``. Release 1.0's final netlist fails the same rule with ``FAIL u_angle1: 73 of 73 clamp enables reach the register link[0].u_link.isolate_q$_SDFF_PN1_``, and the reduced netlist with a shared gate fails too.
+- ``make scan-shift-top``: PASS, 23,222 scan flops on 20 chains and none off them, and the cut chain 16 is rejected.
+
+Not run
+-------
+
+The ECO has no routed database yet, so its sign-off, flat timing, channels, memory BIST, power cycle, drop maps, SLVT share, the distance from each register to its farthest clamp and the clean run of release 1.1 have not been run.
+The sign-off configuration (``signoff/doa_top_iso.toml``) has passed only lock, design and bench (16 of 16 runs).
+Its ``[frozen]`` exceptions and goals list the cells that the stage adds and removes, and the fill cells that it replaces are not listed yet.
