@@ -108,7 +108,7 @@ id   result
 ==== =================================================================================================
 E1   scan shift on the edited database passes: 23,222 top scan flops on 20 chains, none off them
 E2   check-domains passes on the edited database, each link's 73 enables from its own register and gate; it fails on release 1.0's final netlist and on the reduced netlist with a shared gate
-E3   DRT-1231 met once in each run, on an untouched flop's scan enable, and the route went on once that net lost its wire; the route itself ended with 108 violations in runs iso-a and iso-b, so the open and hold checks have not run on a routed result
+E3   DRT-1231 met once in each run, on an untouched flop's scan enable, and the route went on once that net lost its wire; the route itself ended with 108 violations in runs iso-a and iso-b and was stopped in run iso-c, so the open and hold checks have not run on a routed result
 E4   no clean run of release 1.1 yet
 E5   mutant top 103 stays a listed survivor
 ==== =================================================================================================

@@ -29,7 +29,7 @@ top-l     doa_top    ECO, own check   +15.9      0          +0.7         0      
 top-m     doa_top    ECO, sign-off    +13.5      0          +6.8         0         0          3,916 cells    27,464 placed
 iso-a     doa_top    ECO, det. route  +15.2 est. 0          not read     not read  108        not read       failed: route
 iso-b     doa_top    ECO, det. route  +15.2 est. 0          +4.9 est.    not read  108        not read       failed: route
-iso-c     doa_top    ECO, det. route  +15.2 est. 0          +4.9 est.    not read  see record not read       see record
+iso-c     doa_top    ECO, det. route  +15.2 est. 0          +4.9 est.    not read  2,888 stop not read       stopped: route
 ========= ========== ================ ========== ========== ============ ========= ========== ============== ===================
 
 top-g's figures are the flow's final report (flow SDC); top-h's and angle-h's are the sign-off command's on the ECO stage's database; top-j's are the ECO stage's own check on the sign-off SDCs, since sign-off has not run on it. angle-g and top-i, which had the same base databases as angle-h and top-j, are described in ``closure.rst``, and so are angle-i and top-k, the ECO stages that were run again on the base databases of angle-h and top-j. angle-i's area is the sign-off command's cell and macro area (52.86% of the core). top-k's and top-l's figures are the ECO stage's own check on the sign-off SDCs (top-l's hold is scan's; func reads +6.7 ps). top-m's are the sign-off command's (SIGNOFF PASS); its area is the standard cells' (macros and partitions: 137,516 um2).

@@ -44,7 +44,7 @@ The ECO stage
 Findings on the way
 -------------------
 
-Setup at the estimate read -44.9 ps in func where release 1.0 reads +15.3 ps.
+In a trial before run iso-a, setup at the estimate read -44.9 ps in func where release 1.0 reads +15.3 ps.
 The INVx1 that drove link 0's D now drove three more registers up to 237 um away, and the first trial read the new nets with no parasitics at all, because STA drops the backslashes that odb keeps in escaped names and the nets were not found.
 Sized to INVx2, the inverter still gave the farthest D a slew 292 ps over the limit.
 The feeds of step 4 took setup back to +15.2 ps at SS.
@@ -74,8 +74,9 @@ iso-a   31 touched nets, the port clock nets and the DRT-1231 net, 64        108
         iterations                                                           antenna loop stopped on a Tcl error
 iso-b   as iso-a, 24 iterations, then twice the 50 nets that the violation   108 violations after each round, the same
         report names, 64 iterations                                          nets in the same places
-iso-c   as iso-a, 8 iterations, then every signal net with a pin within 10   not finished when this record was written
-        um of a violation, clock nets aside
+iso-c   as iso-a, 8 iterations (108 left), then every signal net with a     stopped in its first iteration (5,687
+        pin within 10 um of a violation, clock nets aside: 8,685 nets        violations after iteration 0, 2,888 at 60%
+                                                                             of iteration 1)
 ======= ==================================================================== ============================================
 
 The violations lie in the channel between ``u_angle1`` and ``u_angle2`` (x 180 to 200 um, y 120 to 200 um), near the P2-P3 channel and along the horizontal channel where the feeds to link 3 run.
@@ -86,6 +87,10 @@ Each is between a rerouted net and an untouched neighbour on the same track, at 
     Short  net7076 / link[2].u_link.clamped[66]   M3 at x 194.688, y 147.6 to 159.6
 
 Rerouting the named neighbours as well gave the same 108 violations twice, so the guides of the incremental global route put both nets of each pair into a channel column that has no free track, and the detailed route cannot leave it.
+The global route reported no overflow, so its model of the channels grants more tracks than the detailed route finds beside the wires that stay.
+The new vertical runs in the P1-P2 channel are the feeds of the isolation request to links 1 and 2 (89 um), the gates' outputs to the chain-output clamps (about 60 um each) and the branches of the moved clamps, while the removed feed chain to the chain-output clamps freed tracks only above y = 157 um.
+In run iso-c a 10 um window around each violation held the pins of 8,685 signal nets, about a third of the top, which is a reroute of the channels and not the local repair that was meant; the run was stopped.
+The next attempt has to take vertical demand out of that channel (register and gate places, and the feeds), or route the few nets that cross it on M5 and M6, before the incremental route is tried again.
 Release 1.0's own ECO stage never met this, because it routed every net afresh from new global routes, which the review of this change rules out for the ECO (finding E3).
 In run iso-a the antenna loop after the route stopped with ``wrong # args: should be "while test command"``, which was not traced; the stage now prints the error's stack if ``repair_antennas`` fails.
 
