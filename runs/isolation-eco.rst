@@ -74,7 +74,7 @@ iso-a   31 touched nets, the port clock nets and the DRT-1231 net, 64        108
         iterations                                                           antenna loop stopped on a Tcl error
 iso-b   as iso-a, 24 iterations, then twice the 50 nets that the violation   108 violations after each round, the same
         report names, 64 iterations                                          nets in the same places
-iso-c   as iso-a, 8 iterations (108 left), then every signal net with a     stopped in its first iteration (5,687
+iso-c   as iso-a, 8 iterations (108 left), then every signal net with a      stopped in its first iteration (5,687
         pin within 10 um of a violation, clock nets aside: 8,685 nets        violations after iteration 0, 2,888 at 60%
                                                                              of iteration 1)
 ======= ==================================================================== ============================================
