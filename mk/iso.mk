@@ -11,7 +11,7 @@ iso_logs = $(top_work)/logs/asap7/doa_top/iso
 iso = $(ORFS) DESIGN_CONFIG=$(iso_config) WORK_HOME=$(top_work) FLOW_VARIANT=iso
 iso_vars = $(top_final_vars)
 # the thread count of the ECO stage's recorded run
-ISO_THREADS = 8
+ISO_THREADS = 12
 $(top_work)/iso.done: override NUM_CORES = $(ISO_THREADS)
 
 $(iso_vars): $(iso_config) $(top_config)
@@ -70,7 +70,7 @@ iso_check = FLOW_VARS=$(iso_vars) ECO_CHECK_ODB=$1 ECO_CHECK_SDC=$2 ECO_CHECK_SP
     $(OPENROAD) flow/lib/eco.tcl
 
 $(top_work)/iso.hash: $(top_work)/eco.hash $(top_work)/iso_synth.hash FORCE
-	@{ cat $(filter-out FORCE,$^); cat $(iso_config) flow/doa_top/eco_isolation.tcl scripts/iso_hold.py $(iso_sdc); } | $(update_stamp)
+	@{ cat $(filter-out FORCE,$^); cat $(iso_config) flow/doa_top/eco_isolation.tcl flow/doa_top/iso_route.tcl flow/doa_top/channel_feeds.tcl scripts/iso_hold.py $(iso_sdc); } | $(update_stamp)
 
 $(top_work)/iso.done: $(top_work)/iso.hash $(top_work)/eco.done $(call rebuild_if_missing,$(iso_results)/6_final.gds) | $(iso_vars)
 	mkdir -p $(iso_logs) $(iso_results)/check
@@ -103,3 +103,16 @@ isolation-reach:
 	grep -q 'reach: missing database $(reach)/missing.odb' $(reach)/negative.log
 	REACH_ODB=$(top_signoff)/6_final.odb $(OPENROAD) scripts/isolation_reach.tcl | grep '^reach' | tee $(reach)/release.log
 	REACH_ODB=$(top_final)/6_final.odb $(OPENROAD) scripts/isolation_reach.tcl | grep '^reach' | tee $(reach)/iso.log
+
+# nets whose routing differs from release 1.0's, for the run record
+iso_wires = build/checks/iso_wires
+
+.PHONY: iso-wire-diff
+iso-wire-diff:
+	mkdir -p $(iso_wires)
+	! openroad -python -no_splash scripts/iso_wire_diff.py $(iso_wires)/missing.odb $(top_eco)/6_final.odb \
+	    > $(iso_wires)/negative.log 2>&1
+	grep -q 'iso_wire_diff: no database $(iso_wires)/missing.odb' $(iso_wires)/negative.log
+	openroad -python -no_splash scripts/iso_wire_diff.py $(top_eco)/6_final.odb $(top_final)/6_final.odb \
+	    > $(iso_wires)/diff.log 2>&1
+	grep -v '^\[WARNING ORD-0039\]' $(iso_wires)/diff.log | tail -n 1

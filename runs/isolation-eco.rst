@@ -64,8 +64,8 @@ Insertion delay in func (stage log of iso-b)::
 Routing
 -------
 
-The first detailed route stops after ten minutes with DRT-1231 on ``u_point_unit.u_queue_control.head_reg[23]$_DFFE_PP_/SE``, a flop that the ECO does not touch, and routes clean of it once the wire of its scan-enable net is removed, as in run top-h.
-The route then ends with violations in every run so far:
+The first detailed route stops after ten minutes with DRT-1231 on ``u_point_unit.u_queue_control.head_reg[23]$_DFFE_PP_/SE``, a flop that the ECO does not touch, and routes clean of it once the wire of its scan-enable net (``net7153``) is removed, as in run top-h.
+In runs iso-a to iso-c the stage removed that wire and called the detailed route again in the same process, and every such route ended with the same 108 violations:
 
 ======= ==================================================================== ============================================
 run     route                                                                result
@@ -77,21 +77,27 @@ iso-b   as iso-a, 24 iterations, then twice the 50 nets that the violation   108
 iso-c   as iso-a, 8 iterations (108 left), then every signal net with a      stopped in its first iteration (5,687
         pin within 10 um of a violation, clock nets aside: 8,685 nets        violations after iteration 0, 2,888 at 60%
                                                                              of iteration 1)
+iso-d   as iso-a, 8 iterations, then the database written and the stage      108 violations; none of them is in the
+        stopped                                                              written database
+iso-e   the global route of iso-d written with ``net7153``'s wire removed,   0 violations after 5 iterations (505 after
+        and the detailed route run on it in a fresh process, 12 threads      iteration 0, 33 after iteration 1)
 ======= ==================================================================== ============================================
 
-The violations lie in the channel between ``u_angle1`` and ``u_angle2`` (x 180 to 200 um, y 120 to 200 um), near the P2-P3 channel and along the horizontal channel where the feeds to link 3 run.
-Each is between a rerouted net and an untouched neighbour on the same track, at intervals of about 4 um, for example::
+The violations looked like a full channel: each lay between a rerouted net and an untouched neighbour on the same track, at intervals of about 4 um, for example::
 
     Short  net7078 / feed_tree_21_net_5   M3 at x 184.356, y 155.6 to 187.5
     Short  net7246 / _03355_              M3 at x 186.084, y 163.6 to 195.5
-    Short  net7076 / link[2].u_link.clamped[66]   M3 at x 194.688, y 147.6 to 159.6
 
-Rerouting the named neighbours as well gave the same 108 violations twice, so the guides of the incremental global route put both nets of each pair into a channel column that has no free track, and the detailed route cannot leave it.
-The global route reported no overflow, so its model of the channels grants more tracks than the detailed route finds beside the wires that stay.
-The new vertical runs in the P1-P2 channel are the feeds of the isolation request to links 1 and 2 (89 um), the gates' outputs to the chain-output clamps (about 60 um each) and the branches of the moved clamps, while the removed feed chain to the chain-output clamps freed tracks only above y = 157 um.
-In run iso-c a 10 um window around each violation held the pins of 8,685 signal nets, about a third of the top, which is a reroute of the channels and not the local repair that was meant; the run was stopped.
-The next attempt has to take vertical demand out of that channel (register and gate places, and the feeds), or route the few nets that cross it on M5 and M6, before the incremental route is tried again.
-Release 1.0's own ECO stage never met this, because it routed every net afresh from new global routes, which the review of this change rules out for the ECO (finding E3).
+The intervals are the 7-gcell windows of the router's first pass (7 x 0.57 um), and from iteration 4 on every iteration took no time at all, so no window found a net that it could rip up.
+Run iso-d wrote its database after the route, and at none of the 108 places do both nets have a shape in it (``net7078`` runs on the track at x 184.284 um, two pitches from ``feed_tree_21_net_5``, from y 152.0 to 189.5 um without a break).
+The violations are left over from the pass that DRT-1231 stopped: the router keeps its own copy of the design between two calls in one process, and the stopped pass's wires stay in that copy without belonging to any net that a later pass can reroute.
+This record's earlier reading, that the incremental global route put both nets of each pair into a channel column without a free track, was wrong, and the 10 um window of run iso-c treated a cause that was not there.
+Run iso-e routed the same nets from the same global route in a fresh process and ended clean.
+
+The stage now writes the globally routed database and runs the detailed route in a process of its own (``flow/doa_top/iso_route.tcl``).
+On DRT-1231 that process names the pins and exits, the stage removes the wires of those pins' nets and starts a fresh process, at most three times.
+The incremental global route removed the wires of two nets whose pins did not change (``net7075`` and ``net7246``, repeater nets of the enable tree); the stage now lists every net without a wire after the global route, so the nets routed again are counted in full.
+In run iso-e the wires of 48 nets differ from release 1.0's: the 29 whose pins changed or that start at a clock port, ``net7153``, ``net7075``, ``net7246`` and 16 neighbours that the router's search and repair reworked where a violation named them.
 In run iso-a the antenna loop after the route stopped with ``wrong # args: should be "while test command"``, which was not traced; the stage now prints the error's stack if ``repair_antennas`` fails.
 
 Checks on the edited netlist

@@ -20,15 +20,17 @@ gds = "$results/6_final.gds"
 # The ECO adds the three links' isolation registers, a test-mode gate for
 # each link and the buffers that carry the isolation request to the new
 # registers, and removes the shared gate with the repeaters that no longer
-# drive anything. Nothing else may move, and the new registers are the only new
-# clock sinks.
+# drive anything. The frozen check counts a removed cell against the kept
+# placement and a new flop against the kept clock tree; a new cell that is not
+# a clock sink changes neither, and the goals below count the added cells.
+# Nothing else may move, and the new registers are the only new clock sinks.
 [frozen]
 start = "$release/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["link[1].u_link.isolate_q*", "link[2].u_link.isolate_q*", "link[3].u_link.isolate_q*",
-    "link[*].u_link.u_scan_clamp.enable_gate", "iso_data_*", "place7084", "wire7295", "wire7296",
-    "wire7327", "wire7328", "wire7329", "wire7330", "wire7331", "wire7332", "wire7333", "feed_tree_7_*", "_32805_"]
-reason = "the ECO adds one isolation register for each of links 1 to 3, clocked from a leaf of the clk_core register tree beside it, a test-mode gate for each link, and buffers every 60 um on the isolation request to the new registers; it removes the shared test-mode gate _32805_ and the repeaters of the old tree that drive nothing once each link has its own tree"
+    "place7084", "wire7295", "wire7296", "wire7327", "wire7328", "wire7329", "wire7330", "wire7331", "wire7332",
+    "wire7333", "feed_tree_7_*", "_32805_"]
+reason = "the ECO adds one isolation register for each of links 1 to 3, clocked from a leaf of the clk_core register tree beside it, the only new clock sinks; it removes the shared test-mode gate _32805_ and the 18 repeaters of the old trees (place7084, wire7295 to wire7333, feed_tree_7_0 to feed_tree_7_7) that drive nothing once each link has its own register and gate"
 
 [[goal]]
 figure = "cells_moved"

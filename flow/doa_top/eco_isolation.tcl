@@ -792,7 +792,10 @@ foreach corner $::env(CORNERS) {
 set rerouted {}
 foreach name [iso::touched_nets] {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
     lappend rerouted $name
@@ -805,122 +808,63 @@ foreach net [$block getNets] {
 }
 puts "iso: [llength $rerouted] nets to route: $rerouted"
 global_route -end_incremental -congestion_report_file $out/iso_congestion.rpt
-
-# detailed route
-# DRT-1231 (a pin without an access point) stopped an earlier incremental
-# route on an untouched flop. The wires of the nets on the named pins are
-# removed, and only those nets are routed again with the rest.
-proc iso::route {iterations} {
-    global block out
-    set route_args [list -output_drc $out/iso_drc.rpt -droute_end_iter $iterations -verbose 1]
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$route_args} message]
-        set text [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $text]
-        if {[llength $pins] == 0 || $attempt >= 3} {
-            error "iso: detailed route failed: $message"
-        }
-        foreach {line pin} $pins {
-            set inst [$block findInst [file dirname $pin]]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [iso::odb_name [file dirname $pin]]]
-            }
-            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                error "iso: DRT-1231 names $pin, which is not a connected pin"
-            }
-            set net [$iterm getNet]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            puts "iso: DRT-1231 on $pin, wire of [$net getName] removed"
-        }
+# The incremental global route reroutes a net of its own choosing as well and
+# removes its wire (run iso-e: net7075 and net7246, two repeater nets of the
+# enable tree that kept their pins); those nets are routed again too.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && [lsearch -exact $rerouted [$net getName]] < 0} {
+        lappend rerouted [$net getName]
+        puts "iso: [$net getName] lost its wire in the incremental global route"
     }
 }
 
-# The first route of run iso-a left 108 violations in the channel between
-# u_angle1 and u_angle2, each between a rerouted net and an untouched
-# neighbour on the same track. Routing the 50 nets that the report names again
-# ended at the same 108 twice (run iso-b). So every signal net with a pin
-# within 10 um of a violation loses its wire as well, clock nets aside, and
-# the route runs again, at most twice.
-iso::route 8
-set window 10000
-for {set round 1} {[drt::detailed_route_num_drvs] > 0 && $round <= 2} {incr round} {
-    set boxes {}
-    set stream [open $out/iso_drc.rpt]
-    foreach line [split [read $stream] \n] {
-        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-            lappend boxes [list [expr {round($x0 * 1000) - $window}] [expr {round($y0 * 1000) - $window}] \
-                               [expr {round($x1 * 1000) + $window}] [expr {round($y1 * 1000) + $window}]]
-        }
+# detailed route, in a process of its own (flow/doa_top/iso_route.tcl)
+# On DRT-1231 the route process names the pins and stops; the wires of those
+# pins' nets are removed here as well, and a fresh process routes again. The
+# route process writes the filled database.
+write_sdc -no_timestamp $out/6_1_fill.sdc
+set route_in $out/6_0_iso_groute.odb
+set retry $out/iso_route_retry.txt
+file delete -force $out/6_1_fill.odb
+for {set attempt 1} {1} {incr attempt} {
+    write_db $route_in
+    file delete -force $retry
+    puts "iso: detailed route, attempt $attempt"
+    set failed [catch {exec env ISO_ROUTE_IN=$route_in ISO_ROUTE_RETRY=$retry \
+        openroad -no_init -threads [ord::thread_count] -exit flow/doa_top/iso_route.tcl >@ stdout 2>@ stderr} \
+        message options]
+    if {!$failed} {
+        break
     }
+    set status [dict get $options -errorcode]
+    if {[lindex $status 0] ne "CHILDSTATUS" || [lindex $status 2] != 3 || ![file exists $retry] || $attempt >= 3} {
+        error "iso: the route process failed ($status): $message"
+    }
+    set stream [open $retry]
+    set pins [split [string trim [read $stream]] \n]
     close $stream
-    set cleared {}
-    foreach inst [$block getInsts] {
-        if {[$inst isBlock] || ![$inst isPlaced]} {
-            continue
+    foreach pin $pins {
+        set inst [$block findInst [file dirname $pin]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [iso::odb_name [file dirname $pin]]]
         }
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set inside 0
-        foreach area $boxes {
-            lassign $area x0 y0 x1 y1
-            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-                set inside 1
-                break
-            }
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "iso: DRT-1231 names $pin, which is not a connected pin"
         }
-        if {!$inside} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
-                continue
-            }
-            dict set cleared [$net getName] 1
-        }
-    }
-    foreach name [dict keys $cleared] {
-        set net [$block findNet $name]
+        set net [$iterm getNet]
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        lappend rerouted $name
+        lappend rerouted [$net getName]
+        puts "iso: DRT-1231 on $pin, wire of [$net getName] removed"
     }
-    puts "iso: round $round, [drt::detailed_route_num_drvs] violations in [llength $boxes] places, wires of [dict size $cleared] signal nets with pins near them removed"
-    iso::route $::env(DETAILED_ROUTE_END_ITERATION)
 }
-
-set rounds 0
-while {[check_antennas] > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    if {[catch {repair_antennas} message options]} {
-        puts [dict get $options -errorinfo]
-        error "iso: repair_antennas failed: $message"
-    }
-    iso::route $::env(DETAILED_ROUTE_END_ITERATION)
-    incr rounds
-}
-set violations [drt::detailed_route_num_drvs]
-set antennas [check_antennas -report_file $out/iso_antennas.rpt]
-if {$violations > 0 || $antennas > 0 || ![design_is_routed -verbose]} {
-    error "iso: incremental route left $violations violations, $antennas antenna violations or unrouted nets"
+if {![file exists $out/6_1_fill.odb]} {
+    error "iso: the route process wrote no $out/6_1_fill.odb"
 }
 set rerouted [lsort -unique $rerouted]
-
-# fill
-# Gaps left by removed cells and around the new ones are filled again.
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $out/6_1_fill.odb
-write_sdc -no_timestamp $out/6_1_fill.sdc
 
 # summary
 set added {}
