@@ -18,7 +18,7 @@ design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$
 
 # A stamp is rewritten only when the hash of its inputs changes, so each stage
 # reruns on a change of content and never on a file date alone.
-update_stamp = sha256sum > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+update_stamp = { tmp=$$(mktemp $@.XXXXXX); sha256sum > $$tmp; if cmp -s $$tmp $@; then rm -f $$tmp; else mv -f $$tmp $@; fi; }
 
 # config.mk lines under the given stage labels
 section = awk -v stages=' $2 ' '/^\# [a-z][a-z ]*$$/ {label = substr($$0, 3)} index(stages, " " label " ")' $1

@@ -1,10 +1,10 @@
-Isolation ECO: runs iso-a to iso-c
+Isolation ECO: runs iso-a to iso-f
 ==================================
 
 Release 1.0's synthesis merged the four links' ``isolate_q`` registers into ``link[0].u_link.isolate_q``.
 Its QN drove all 292 clamp enables through 30 repeaters, and one test-mode gate (``_32805_``, beside the ``test_mode`` pin at the bottom edge) drove the 16 chain-output clamps of all four links through 15 more repeaters around the L.
 Release 1.1 gives each link its own register and gate, as a functional ECO on release 1.0's final top database (``make eco-iso``).
-Its routing has not converged yet, so nothing of release 1.1 is signed off.
+Run iso-f, the stage at commit f95d9ba, routed clean and its database passes the sign-off command (``SIGNOFF PASS doa_top-iso``); release 1.1 waits for its clean run.
 
 RTL patch and synthesis
 -----------------------
@@ -38,7 +38,7 @@ The ECO stage
 5. Each new register is clocked from the clk_core register-tree leaf whose driver stands nearest (2.5, 3.2 and 15.1 um away).
 6. Each link gets an AND2x2 test-mode gate beside its register, fed from the nearest net of the ``test_mode`` tree, which drives the link's four chain-output clamps. The shared gate and the 18 repeaters that then drive nothing are removed.
 7. Slew and capacitance of the touched nets are checked in every mode, on the placement estimate for those nets and release 1.0's SPEF for the rest, and a driver that misses is sized up.
-8. The wires of the touched nets and of the clock nets from a port are removed and routed incrementally. On DRT-1231 the nets on the named pins lose their wires too.
+8. The wires of the touched nets and of the clock nets from a port are removed, and the incremental global route routes them; any other net that it strips of its wire is listed and routed too. The stage writes that database, and the detailed route runs on it in a process of its own (``flow/doa_top/iso_route.tcl``), which repairs antennas and fills. On DRT-1231 the route process names the pins and exits; the stage removes the wires of those pins' nets and starts a fresh process.
 9. The stage's own check extracts the result, times it in every mode, and fails on an unrouted net and on a hold miss at FF in scan.
 
 Findings on the way

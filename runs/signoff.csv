@@ -30,3 +30,19 @@ doa_top,setup_slack_ns,0.013545
 doa_top,synth_cells,23430
 doa_top,timed_endpoints,38043
 doa_top,wire_length_um,302409
+doa_top-iso,bench_detection_cycles,768
+doa_top-iso,bench_workload_end_ns,44713.7
+doa_top-iso,bench_workload_start_ns,23813.2
+doa_top-iso,cell_area_um2,3913.87
+doa_top-iso,core_area_um2,222473
+doa_top-iso,die_area_um2,224595
+doa_top-iso,excepted_endpoints,632
+doa_top-iso,exceptions,19
+doa_top-iso,hold_slack_ns,0.005012
+doa_top-iso,max_delays_ns,0.909
+doa_top-iso,period_ns,0.909
+doa_top-iso,power_mw,205.155
+doa_top-iso,setup_slack_ns,0.0154
+doa_top-iso,synth_cells,23367
+doa_top-iso,timed_endpoints,38055
+doa_top-iso,wire_length_um,301966

@@ -1,4 +1,5 @@
-# distance from each isolation register to the farthest clamp that it enables
+# distance from each isolation register to the farthest clamp that it enables,
+# as the Manhattan distance between the two cells' origins (not the routed length)
 if {![file exists $::env(REACH_ODB)]} {
     error "reach: missing database $::env(REACH_ODB)"
 }
@@ -36,7 +37,8 @@ proc register_of {net {depth 0}} {
 
 set farthest {}
 foreach inst [$block getInsts] {
-    if {![regexp {^link\\\[([0-3])\\\]\.u_link\.u_(scan_)?clamp\.} [$inst getName] -> link]} {
+    # the clamps are the g_bit cells; the link's test-mode gate lies under u_scan_clamp too
+    if {![regexp {^link\\\[([0-3])\\\]\.u_link\.u_(scan_)?clamp\.g_bit} [$inst getName] -> link]} {
         continue
     }
     set register [register_of [[$inst findITerm B] getNet]]
