@@ -4,7 +4,7 @@ Isolation ECO: runs iso-a to iso-f
 Release 1.0's synthesis merged the four links' ``isolate_q`` registers into ``link[0].u_link.isolate_q``.
 Its QN drove all 292 clamp enables through 30 repeaters, and one test-mode gate (``_32805_``, beside the ``test_mode`` pin at the bottom edge) drove the 16 chain-output clamps of all four links through 15 more repeaters around the L.
 Release 1.1 gives each link its own register and gate, as a functional ECO on release 1.0's final top database (``make eco-iso``).
-Run iso-f, the stage at commit f95d9ba, routed clean and its database passes the sign-off command (``SIGNOFF PASS doa_top-iso``); release 1.1 waits for its clean run.
+Run iso-f, the stage at commit f95d9ba, routed clean and its database passes the sign-off command (``SIGNOFF PASS doa_top-iso``) and every own check; release 1.1 waits for its clean run.
 
 RTL patch and synthesis
 -----------------------
@@ -52,7 +52,7 @@ The feeds of step 4 took setup back to +15.2 ps at SS.
 After angle_off had been read, the clamp enables stayed at case 0 in every later mode, and no path left an isolation register.
 Each mode now lifts the cases that any mode sets before its SDC is read.
 
-Insertion delay in func (stage log of iso-b)::
+Insertion delay in func (stage log of iso-b; run iso-f gives the same figures)::
 
                                           SS (ps)   FF (ps)
     link[0].u_link.isolate_q               557.4     327.5
@@ -100,18 +100,97 @@ The incremental global route removed the wires of two nets whose pins did not ch
 In run iso-e the wires of 48 nets differ from release 1.0's: the 29 whose pins changed or that start at a clock port, ``net7153``, ``net7075``, ``net7246`` and 16 neighbours that the router's search and repair reworked where a violation named them.
 In run iso-a the antenna loop after the route stopped with ``wrong # args: should be "while test command"``, which was not traced; the stage now prints the error's stack if ``repair_antennas`` fails.
 
-Checks on the edited netlist
-----------------------------
+Run iso-f
+---------
 
-The stage writes the edited database before timing (``6_0_iso_edit.odb``), whose connections are final.
-On that database of run iso-c:
+Run iso-f is ``make eco-iso`` at commit f95d9ba, 12 threads, on the build that holds release 1.0's databases (stamps equal to run clean-a's), from 08:05 to 09:11 UTC.
 
-- ``make check-domains``: PASS. Each partition's 73 enables come from its own ``link[k].u_link.isolate_q``, 69 without a gate and 4 through ``link[k].u_link.u_scan_clamp.enable_gate``. Release 1.0's final netlist fails the same rule with ``FAIL u_angle1: 73 of 73 clamp enables reach the register link[0].u_link.isolate_q$_SDFF_PN1_``, and the reduced netlist with a shared gate fails too.
-- ``make scan-shift-top``: PASS, 23,222 scan flops on 20 chains and none off them, and the cut chain 16 is rejected.
+- Edits: 13 cells added (3 registers, 4 gates, 6 BUFx4 feeds), 19 removed (the shared gate and 18 repeaters), none resized, none moved; 29 fill cells made room for the new cells, and the route process filled the gaps again.
+- Route: 29 nets lost their wires, and the incremental global route stripped ``net7075`` and ``net7246`` too. The first route process stopped on DRT-1231 at ``head_reg[23]/SE`` after ten minutes; with ``net7153``'s wire removed, the second ended clean after five iterations (505, 33, 33, 1, 1, 0 violations) with no antenna violation.
+- The stage's own check on its own extraction: setup +15.3 ps at SS and hold +9.1 ps at FF in func, angle_off and mbist; in scan, hold +4.4 ps at FF (``iso_hold: PASS``); no slew or capacitance miss and no unrouted net.
+- ``make iso-wire-diff``: the wires of 46 nets differ from release 1.0's (34 changed, 12 new), and 18 nets went with the removed cells. Beyond the 32 nets that the stage routed, the router's search and repair reworked 14 neighbours, among them clock nets by the port (``clknet_0_clk_core_regs``, ``clknet_0_clk_reg``, ``clknet_1_0_0_clk_core_regs`` and seven ``delaynet_*_clk_core``), which the sign-off timing below includes. The command's frozen check counts 66 nets rerouted.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/doa_top_iso.toml --record -j 8`` on run iso-f's database, 09:12 to 10:30 UTC: ``SIGNOFF PASS doa_top-iso: 30 passed; not applicable: antenna, rebuilt, faults, record``.
+Among them: frozen (pins, pin order, outline, placement and clock tree unchanged but for the 19 removed cells and the 3 new clock sinks), goals (13 added, 19 removed, 0 resized, 0 moved), equiv (4,225 of 4,225 registers' next states and 101 of 101 outputs proved equal to the patched synthesis netlist), routing (0 of 27,820 signal nets open, no short), DRC (258 rules) and LVS clean, levels (the partition's release run reads PASS), 29 of 30 mutants and 17 of 20 in control, 99.5% of lines and 99.2% of branches.
+The partition is unchanged; its release 1.0 databases, views and sign-off stand.
+
+Before and after (release 1.0 from run clean-a's sign-off report, the ECO from this one; ``scripts/iso_table.py``)::
+
+    ================== ========= ========= =====
+    figure               release       ECO unit 
+    ================== ========= ========= =====
+    cells added                -        13      
+    cells removed              -        19      
+    cells resized              -         0      
+    cells moved                -         0      
+    nets rerouted              -        66      
+    setup func SS          +13.5     +15.4 ps   
+    setup func TT         +131.2    +130.2 ps   
+    setup func FF         +194.2    +194.4 ps   
+    hold func SS           +23.2     +23.2 ps   
+    hold func TT           +15.7     +15.7 ps   
+    hold func FF            +9.0      +9.1 ps   
+    setup angle_off SS     +13.5     +15.4 ps   
+    setup angle_off TT    +131.2    +130.2 ps   
+    setup angle_off FF    +194.2    +194.4 ps   
+    hold angle_off SS      +23.2     +23.2 ps   
+    hold angle_off TT      +15.7     +15.7 ps   
+    hold angle_off FF       +9.0      +9.1 ps   
+    setup scan SS         +624.3    +624.3 ps   
+    setup scan TT         +709.4    +709.3 ps   
+    setup scan FF         +757.2    +757.2 ps   
+    hold scan SS           +23.2     +23.2 ps   
+    hold scan TT           +15.7     +15.7 ps   
+    hold scan FF            +6.8      +5.0 ps   
+    setup mbist SS         +13.5     +15.4 ps   
+    setup mbist TT        +131.2    +130.2 ps   
+    setup mbist FF        +194.2    +194.4 ps   
+    hold mbist SS          +23.2     +23.2 ps   
+    hold mbist TT          +15.7     +15.7 ps   
+    hold mbist FF           +9.0      +9.1 ps   
+    clock slew at TT        53.8      53.8 ps   
+    power                205.149   205.155 mW   
+    drop VDD                1.40      1.39 %    
+    drop VDD_ANG            1.15      1.15 %    
+    drop VSS                1.26      1.26 %    
+    placed cells           27464     27458      
+    wire length           302409    301966 um   
+    ================== ========= ========= =====
+
+Hold in scan at FF is the one figure that moved by more than a picosecond: +6.8 to +5.0 ps, on the partition chains' path through the scan clamps, against +4.4 ps at the stage's own check.
+The figures that involve the fakeram macros (power, drop) rest on their typical-only views and are estimates.
+
+Own checks on the ECO database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each run on run iso-f's database through the ``signoff-*`` part of ``make signoff`` that runs it, between 09:13 and 11:24 UTC (memory BIST and power cycle run again after the stamp race described under Clean run clean-b):
+
+- ``check-domains``: PASS. Each partition's 73 enables come from its own ``link[k].u_link.isolate_q``, 69 without a gate and 4 through ``link[k].u_link.u_scan_clamp.enable_gate``. Release 1.0's final netlist fails the same rule (``FAIL u_angle1: ... clamp enables reach the register link[0].u_link.isolate_q``), and so do the reduced negatives.
+- ``scan-shift-top``: PASS, 23,222 scan flops on 20 chains, none off them; the top has 11 flops without scan where release 1.0 has 8, the three new isolation registers (finding E1), and each partition 1 as before.
+- ``check-channels``: 11.976, 12.000 and 11.964 um, and the moved-partition negative fails.
+- ``flat-timing`` (the partition's release 1.0 databases): setup +4.3 ps and hold +23.2 ps at SS, setup +194.3 ps and hold +9.1 ps at FF.
+- SLVT share of the top: 4.23% (at most 32%).
+- ``mbist-sim`` on the ECO's final netlist: 44 of 44 macros pass, and the stuck-bit run fails ``u_angle2.u_bank5.g_macro.macro`` only.
+- ``power-cycle`` on the ECO's final netlist: PASS, 292 clamp outputs held at 0 through the rail-off window (12,837.8 to 32,643.1 ns), 52 points of 4 frames checked (4,135 s); the early-release negative fails with 1,398 errors and the open-clamp negative with the named clamp's output x.
+- ``isolation-reach``, the Manhattan distance between cell origins from each register to its farthest clamp: release 1.0's single register reaches 126.1, 123.4, 117.7 and 272.2 um into links 0 to 3; after the ECO each link's own register reaches 126.1, 131.8, 132.6 and 131.5 um.
+- Drop maps (``make ir-maps IR_TOP_RUN_NAME=ISO-F``): VDD 1.39%, VDD_ANG 1.14%, VSS 1.26% (estimates), committed as ``iso_doa_top_ir_*.png``.
+
+Before the route converged, the memory BIST and power-cycle simulations also ran on the edited netlist of run iso-e (written from ``6_0_iso_edit.odb``): 44 of 44 macros and the stuck-bit negative; 292 clamp outputs held at 0 through the rail-off window, with the early-release and open-clamp negatives failing (1,398 errors and the named clamp).
+
+Clean run clean-b
+-----------------
+
+Run clean-b is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit bcbbbc5 with its build folder an empty directory, the clean run of release 1.1 (finding E4).
+It rebuilds release 1.0's stages of both levels, signs off the partition and starts its release run, builds the ECO stage on release 1.0's final top database, signs off the ECO configuration and runs the own checks on the ECO database.
+
+1. The first invocation started at 10:31 UTC on 2026-12-26.
+
+A first start at commit f95d9ba (09:18 UTC) was stopped after 70 minutes, in the partition's global route, when two of three own checks started together on the ECO database had failed on the stage stamps' shared temporary file; commit bcbbbc5 writes each stamp through a temporary file of its own.
 
 Not run
 -------
 
-The ECO has no routed database yet, so its sign-off, flat timing, channels, memory BIST, power cycle, drop maps, SLVT share, the distance from each register to its farthest clamp and the clean run of release 1.1 have not been run.
-The sign-off configuration (``signoff/doa_top_iso.toml``) has passed only lock, design and bench (16 of 16 runs).
-Its ``[frozen]`` exceptions and goals list the cells that the stage adds and removes, and the fill cells that it replaces are not listed yet.
+The clean run of release 1.1 (one ``make signoff`` on a fresh clone with an empty build folder) is under way, and ``signoff run --release`` on the ECO configuration and the top's views from the ECO database wait for it, so ``link_isolation`` stays in ``signoff/pending``.

@@ -2,6 +2,7 @@
 """Prints the before-and-after table of the isolation ECO from two sign-off reports."""
 import argparse
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -20,10 +21,25 @@ def rows(before, after):
             for corner in CORNERS:
                 key = f'{check}_slack_{mode}_{corner}_ns'
                 yield f'{check} {mode} {corner}', before.get(key), after.get(key), 'ps'
-    for key, label, unit in (('clock_slew_ps', 'clock slew', 'ps'), ('power_mw', 'power', 'mW'),
-                             ('ir_drop_pct', 'drop', '%'), ('placed_cells', 'placed cells', ''),
-                             ('wire_length_um', 'wire length', 'um')):
+    for key, label, unit in (('clock_slew_ps', 'clock slew at TT', 'ps.'), ('power_mw', 'power', 'mW')):
         yield label, before.get(key), after.get(key), unit
+    for net in ('VDD', 'VDD_ANG', 'VSS'):
+        key = f'drop_{net}_pct'
+        yield f'drop {net}', before.get(key), after.get(key), '%'
+    for key, label, unit in (('placed_cells', 'placed cells', ''), ('wire_length_um', 'wire length', 'um')):
+        yield label, before.get(key), after.get(key), unit
+
+
+def figures(report):
+    """The report's figures, with each supply's drop read from the ir check's items."""
+    result = dict(report['figures'])
+    for item in report['checks']['ir']['items']:
+        match = re.match(r'drop/(\w+)$', item['name'])
+        number = re.match(r'([0-9.]+) %', item['text'])
+        if not match or not number:
+            raise ValueError(f"unread ir item {item['name']}: {item['text']}")
+        result[f'drop_{match.group(1)}_pct'] = float(number.group(1))
+    return result
 
 
 def value(number, unit):
@@ -31,8 +47,10 @@ def value(number, unit):
         return '-'
     if unit == 'ps':
         return f'{number * 1000:+.1f}'
+    if unit == 'ps.':
+        return f'{number:.1f}'
     if isinstance(number, float):
-        return f'{number:.2f}' if unit in ('mW', '%') else f'{number:.0f}'
+        return f'{number:.3f}' if unit == 'mW' else f'{number:.2f}' if unit == '%' else f'{number:.0f}'
     return str(number)
 
 
@@ -42,12 +60,12 @@ def main():
     parser.add_argument('after', help="the ECO configuration's report.json")
     args = parser.parse_args()
     try:
-        before = json.loads(Path(args.before).read_text())['figures']
-        after = json.loads(Path(args.after).read_text())['figures']
+        before = figures(json.loads(Path(args.before).read_text()))
+        after = figures(json.loads(Path(args.after).read_text()))
     except (OSError, ValueError, KeyError) as error:
         print(f'error: {error}')
         return 1
-    lines = [(label, value(old, unit), value(new, unit), unit) for label, old, new, unit in rows(before, after)]
+    lines = [(label, value(old, unit), value(new, unit), unit.rstrip('.')) for label, old, new, unit in rows(before, after)]
     missing = [label for label, old, new, unit in lines if new == '-']
     width = max(len(line[0]) for line in lines)
     rule = f'{"=" * width} ========= ========= ====='
