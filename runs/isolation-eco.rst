@@ -186,7 +186,8 @@ Clean run clean-b
 Run clean-b is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit bcbbbc5 with its build folder an empty directory, the clean run of release 1.1 (finding E4).
 It rebuilds release 1.0's stages of both levels, signs off the partition and starts its release run, builds the ECO stage on release 1.0's final top database, signs off the ECO configuration and runs the own checks on the ECO database.
 
-1. The first invocation started at 10:31 UTC on 2026-12-26.
+1. The first invocation started at 10:31 UTC on 2026-12-26. By 12:07 UTC it had built the top's synthesis and the partition's synthesis, floorplan, placement and clock tree, and was in the partition's detailed route (second iteration); it was cut there, when the working session stopped, and its interrupted stage reruns in the next invocation.
+2. The second invocation, on the same clone and build folder at the same commit, is still to run.
 
 A first start at commit f95d9ba (09:18 UTC) was stopped after 70 minutes, in the partition's global route, when two of three own checks started together on the ECO database had failed on the stage stamps' shared temporary file; commit bcbbbc5 writes each stamp through a temporary file of its own.
 
@@ -194,3 +195,4 @@ Not run
 -------
 
 The clean run of release 1.1 (one ``make signoff`` on a fresh clone with an empty build folder) is under way, and ``signoff run --release`` on the ECO configuration and the top's views from the ECO database wait for it, so ``link_isolation`` stays in ``signoff/pending``.
+A trial ``make views-top VIEWS_DIR=build/views_iso`` on run iso-f's database wrote all 14 views of the top, none empty, and its negative input failed as it must (9 min); the views of release 1.1 are to be written from clean-b's database.
