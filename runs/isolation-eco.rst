@@ -186,7 +186,7 @@ Clean run clean-b
 Run clean-b is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit bcbbbc5 with its build folder an empty directory, the clean run of release 1.1 (finding E4).
 It rebuilds release 1.0's stages of both levels, signs off the partition and starts its release run, builds the ECO stage on release 1.0's final top database, signs off the ECO configuration and runs the own checks on the ECO database.
 
-1. The first invocation started at 10:31 UTC on 2026-12-26. By 12:07 UTC it had built the top's synthesis and the partition's synthesis, floorplan, placement and clock tree, and was in the partition's detailed route (second iteration); it was stopped there at about 12:10 UTC, and its interrupted stage reruns in the next invocation.
+1. The first invocation started at 10:31 UTC on 2026-12-26. By 12:07 UTC it had built the top's synthesis and the partition's synthesis, floorplan, placement and clock tree, and was in the partition's detailed route (second iteration); it was stopped there at 12:07 UTC, and its interrupted stage reruns in the next invocation.
 2. The second invocation, on the same clone and build folder at the same commit, is still to run.
 
 A first start at commit f95d9ba (09:18 UTC) was stopped after 70 minutes, in the partition's global route, when two of three own checks started together on the ECO database had failed on the stage stamps' shared temporary file; commit bcbbbc5 writes each stamp through a temporary file of its own.
