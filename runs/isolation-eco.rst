@@ -180,19 +180,27 @@ Each run on run iso-f's database through the ``signoff-*`` part of ``make signof
 
 Before the route converged, the memory BIST and power-cycle simulations also ran on the edited netlist of run iso-e (written from ``6_0_iso_edit.odb``): 44 of 44 macros and the stuck-bit negative; 292 clamp outputs held at 0 through the rail-off window, with the early-release and open-clamp negatives failing (1,398 errors and the named clamp).
 
-Clean run clean-b
------------------
+Clean runs clean-b and clean-c
+------------------------------
 
-Run clean-b is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit bcbbbc5 with its build folder an empty directory, the clean run of release 1.1 (finding E4).
+The clean run of release 1.1 (finding E4) is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone with its build folder an empty directory.
 It rebuilds release 1.0's stages of both levels, signs off the partition and starts its release run, builds the ECO stage on release 1.0's final top database, signs off the ECO configuration and runs the own checks on the ECO database.
+From an empty folder it takes about eight and a half hours of stages (run clean-a's first invocation reached the end of the top's ECO stage in 5 h 11 min, and the isolation stage, the ECO's sign-off and the power cycle come after it), so it spans two invocations on one build folder.
 
-1. The first invocation started at 10:31 UTC on 2026-12-26. By 12:07 UTC it had built the top's synthesis and the partition's synthesis, floorplan, placement and clock tree, and was in the partition's detailed route (second iteration); it was stopped there at 12:07 UTC, and its interrupted stage reruns in the next invocation.
-2. The second invocation, on the same clone and build folder at the same commit, is still to run.
+Run clean-b, commit bcbbbc5, clone ``clean11``:
+
+1. The first invocation started at 10:31 UTC on 2026-12-26. By 12:07 UTC it had built the top's synthesis and the partition's synthesis, floorplan, placement and clock tree, and was in the partition's detailed route (second iteration); it was stopped there at 12:07 UTC.
+2. The second invocation, on the same clone and build folder, started at 12:35 UTC and was stopped within a minute, in the partition's detailed route again: what was left, from that route to the power cycle, takes about seven hours, more than one invocation can hold, and a third invocation is more than the clean run allows. Run clean-b is abandoned, and its build folder is not used for anything.
 
 A first start at commit f95d9ba (09:18 UTC) was stopped after 70 minutes, in the partition's global route, when two of three own checks started together on the ECO database had failed on the stage stamps' shared temporary file; commit bcbbbc5 writes each stamp through a temporary file of its own.
+
+Run clean-c, commit 4eaf405 (bcbbbc5 with records, README, the pending row's text and ``scripts/iso_table.py``, which are inputs of no stage), clone ``clean11c``:
+
+1. The first invocation started at 12:37 UTC on 2026-12-26 from an empty build folder.
+2. The second invocation, on the same clone and build folder at the same commit, is still to run.
 
 Not run
 -------
 
 The clean run of release 1.1 (one ``make signoff`` on a fresh clone with an empty build folder) is under way, and ``signoff run --release`` on the ECO configuration and the top's views from the ECO database wait for it, so ``link_isolation`` stays in ``signoff/pending``.
-A trial ``make views-top VIEWS_DIR=build/views_iso`` on run iso-f's database wrote all 14 views of the top, none empty, and its negative input failed as it must (9 min); the views of release 1.1 are to be written from clean-b's database.
+A trial ``make views-top VIEWS_DIR=build/views_iso`` on run iso-f's database wrote all 14 views of the top, none empty, and its negative input failed as it must (9 min); the views of release 1.1 are to be written from the clean run's database.
