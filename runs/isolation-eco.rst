@@ -117,6 +117,9 @@ Sign-off
 Among them: frozen (pins, pin order, outline, placement and clock tree unchanged but for the 19 removed cells and the 3 new clock sinks), goals (13 added, 19 removed, 0 resized, 0 moved), equiv (4,225 of 4,225 registers' next states and 101 of 101 outputs proved equal to the patched synthesis netlist), routing (0 of 27,820 signal nets open, no short), DRC (258 rules) and LVS clean, levels (the partition's release run reads PASS), 29 of 30 mutants and 17 of 20 in control, 99.5% of lines and 99.2% of branches.
 The partition is unchanged; its release 1.0 databases, views and sign-off stand.
 
+A trial of the release run, ``signoff run signoff/doa_top_iso.toml --release -j 4`` on the same database after that record (12:38 to 14:42 UTC on 2026-12-26, 125 min; drc ended last, at 7,473 s): ``SIGNOFF PASS doa_top-iso: 31 passed; not applicable: antenna, rebuilt, faults``, lock among them and record's 18 figures equal to iso-f's row.
+It is a trial only: the recorded release run is to be made on the clean run's database.
+
 Before and after (release 1.0 from run clean-a's sign-off report, the ECO from this one; ``scripts/iso_table.py``)::
 
     ================== ========= ========= =====
