@@ -328,11 +328,11 @@ signoff-angle: $(angle_work)/abstract_eco.done macro-libs
 signoff-angle-release: signoff-angle
 	signoff run signoff/doa_angle.toml --release -j 4 --out build/signoff/doa_angle.release
 
-signoff-iso: $(angle_work)/abstract_eco.done $(top_final_done) macro-libs | signoff-angle-release
+signoff-iso: $(angle_work)/abstract_eco.done $(top_final_done) $(top_work)/iso_synth.done macro-libs | signoff-angle-release
 	signoff run signoff/doa_top_iso.toml $(SIGNOFF_ARGS) -j 8 --out build/signoff/doa_top-iso
 
 # the ECO stage's release run, after its recorded sign-off
-release-iso:
+release-iso: $(angle_work)/abstract_eco.done $(top_final_done) $(top_work)/iso_synth.done macro-libs
 	signoff run signoff/doa_top_iso.toml --release -j 8 --out build/signoff/doa_top-iso.release
 
 # release 1.0's top

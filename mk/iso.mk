@@ -72,7 +72,10 @@ iso_check = FLOW_VARS=$(iso_vars) ECO_CHECK_ODB=$1 ECO_CHECK_SDC=$2 ECO_CHECK_SP
 $(top_work)/iso.hash: $(top_work)/eco.hash $(top_work)/iso_synth.hash FORCE
 	@{ cat $(filter-out FORCE,$^); cat $(iso_config) flow/doa_top/eco_isolation.tcl flow/doa_top/iso_route.tcl flow/doa_top/channel_feeds.tcl scripts/iso_hold.py $(iso_sdc); } | $(update_stamp)
 
-$(top_work)/iso.done: $(top_work)/iso.hash $(top_work)/eco.done $(call rebuild_if_missing,$(iso_results)/6_final.gds) | $(iso_vars)
+# The stage waits for the patched synthesis (order only, since its stamp is in
+# this stage's hash): its netlist is the ECO configuration's files.synth, and
+# its comparison with release 1.0's netlist must have passed first.
+$(top_work)/iso.done: $(top_work)/iso.hash $(top_work)/eco.done $(call rebuild_if_missing,$(iso_results)/6_final.gds) | $(iso_vars) $(top_work)/iso_synth.done
 	mkdir -p $(iso_logs) $(iso_results)/check
 	FLOW_VARS=$(iso_vars) ISO_SOURCE=$(top_eco) ISO_OUT=$(iso_results) ISO_SDC_FILES='$(iso_sdc)' \
 	    $(OPENROAD) flow/doa_top/eco_isolation.tcl > $(iso_logs)/6_0_iso.log
