@@ -188,7 +188,7 @@ Clean runs clean-b and clean-c
 
 The clean run of release 1.1 (finding E4) is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone with its build folder an empty directory.
 It rebuilds release 1.0's stages of both levels, signs off the partition and starts its release run, builds the ECO stage on release 1.0's final top database, signs off the ECO configuration and runs the own checks on the ECO database.
-From an empty folder it takes about eight and a half hours of stages (run clean-a's first invocation reached the end of the top's ECO stage in 5 h 11 min, and the isolation stage, the ECO's sign-off and the power cycle come after it), so it spans two invocations on one build folder.
+From an empty folder it takes about seven and a half hours of stages (run clean-c's first invocation reached the end of the top's ECO stage in 4 h 44 min; the isolation stage, the ECO's sign-off and the power cycle come after it), so it spans two invocations on one build folder.
 
 Run clean-b, commit bcbbbc5, clone ``clean11``:
 
@@ -199,11 +199,16 @@ A first start at commit f95d9ba (09:18 UTC) was stopped after 70 minutes, in the
 
 Run clean-c, commit 4eaf405 (bcbbbc5 with records, README, the pending row's text and ``scripts/iso_table.py``, which are inputs of no stage), clone ``clean11c``:
 
-1. The first invocation started at 12:37 UTC on 2026-12-26 from an empty build folder.
-2. The second invocation, on the same clone and build folder at the same commit, is still to run.
+1. The first invocation ran from 12:37 to 17:27 UTC on 2026-12-26 from an empty build folder. It built every stage of both levels up to the top's ECO stage (partition: clock tree 13:05, route 14:12, ECO 15:49; top: clock tree 14:35, route 16:01, ECO 17:21), and passed the partition's sign-off (``SIGNOFF PASS doa_angle: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``), the partition's release run (``SIGNOFF PASS doa_angle: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``), the partition's SLVT share (15.11%), its scan shift and its routed floorplan check. It was stopped at 17:27 UTC, six minutes into the isolation stage.
+2. Every stage stamp of release 1.0's stages equals clean-a's. Every output of those stages equals clean-a's byte for byte, but for: the floorplan's and placement's SDC of the partition, whose fakeram derate lines come in another order; the partition's globally routed database ``5_1_grt.odb``, whose routed successor ``5_2_route.odb`` and everything after it are equal; GDS, equal without their date records; SPEF, equal without the ``*DATE`` line.
+3. The partition's recorded figures in the clone's ``runs/signoff.csv`` moved from release 1.0's with the bench's later workload window (commit 17e8c5d): power 46.1616 to 46.1613 mW, workload start 23,758.2 to 23,813.2 ns.
+
+A dry run of ``make -n signoff`` on an empty build folder then showed that at 4eaf405 nothing in ``make signoff`` builds the patched synthesis (``make synth-iso``), whose netlist is the ECO configuration's ``files.synth``: run iso-f's working build had it from a ``make synth-iso`` by hand. The ECO's sign-off in the second invocation would have failed on the missing file. Commit c796e8d makes the ECO's sign-off and release run depend on it and the ECO stage wait for it (order only, since its stamp is already in the stage's hash), and the dry run at c796e8d lists the synthesis and its comparison.
+``make synth-iso`` at c796e8d in clean-c's build folder (1 min 49 s) wrote a netlist equal to run iso-f's but for the source paths in its attributes, with ``registers added: link[1].u_link.isolate_q, link[2].u_link.isolate_q, link[3].u_link.isolate_q`` and none removed.
+Run clean-c, at a commit without that fix, is abandoned. The clean run of release 1.1 is to start again from an empty build folder at a commit that has it, as run clean-d, in two invocations.
 
 Not run
 -------
 
-The clean run of release 1.1 (one ``make signoff`` on a fresh clone with an empty build folder) is under way, and ``signoff run --release`` on the ECO configuration and the top's views from the ECO database wait for it, so ``link_isolation`` stays in ``signoff/pending``.
+The clean run of release 1.1 (one ``make signoff`` on a fresh clone with an empty build folder) has not run to its end: clean-b and clean-c were abandoned, and clean-d is still to run. ``signoff run --release`` on the ECO configuration and the top's views from the ECO database wait for it, so ``link_isolation`` stays in ``signoff/pending``.
 A trial ``make views-top VIEWS_DIR=build/views_iso`` on run iso-f's database wrote all 14 views of the top, none empty, and its negative input failed as it must (9 min); the views of release 1.1 are to be written from the clean run's database.
