@@ -109,6 +109,6 @@ id   result
 E1   scan shift on the ECO database passes: 23,222 top scan flops on 20 chains, none off them; the three new registers are the only new flops without scan
 E2   check-domains passes on the ECO database, each link's 73 enables from its own register and gate; it fails on release 1.0's final netlist and on the reduced netlist with a shared gate
 E3   the touched nets, the port clock nets and the two nets that the global route stripped were routed in a process of their own; DRT-1231 stopped the first process on an untouched flop's scan enable, and the second, with that net's wire removed, ended clean; the stage's open check and scan hold at FF (+4.4 ps) pass, and the command's routing (0 of 27,820 nets open), parasitics and lvs pass. The same retry inside one process (runs iso-a to iso-d) left 108 violations in the router that the written database does not hold
-E4   no clean run of release 1.1 has run to its end: runs clean-b and clean-c were abandoned (the ECO stage's record gives why), and run clean-d is to come, in two invocations
+E4   no clean run of release 1.1 has run to its end: runs clean-b and clean-c were abandoned (the ECO stage's record gives why); run clean-d's first invocation rebuilt release 1.0's stages, stamps equal to clean-a's, and passed the partition's sign-off and release run; its second invocation is to come
 E5   mutant top 103 stays a listed survivor
 ==== =================================================================================================

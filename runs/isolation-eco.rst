@@ -183,8 +183,8 @@ Each run on run iso-f's database through the ``signoff-*`` part of ``make signof
 
 Before the route converged, the memory BIST and power-cycle simulations also ran on the edited netlist of run iso-e (written from ``6_0_iso_edit.odb``): 44 of 44 macros and the stuck-bit negative; 292 clamp outputs held at 0 through the rail-off window, with the early-release and open-clamp negatives failing (1,398 errors and the named clamp).
 
-Clean runs clean-b and clean-c
-------------------------------
+Clean runs clean-b, clean-c and clean-d
+---------------------------------------
 
 The clean run of release 1.1 (finding E4) is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone with its build folder an empty directory.
 It rebuilds release 1.0's stages of both levels, signs off the partition and starts its release run, builds the ECO stage on release 1.0's final top database, signs off the ECO configuration and runs the own checks on the ECO database.
@@ -207,8 +207,16 @@ A dry run of ``make -n signoff`` on an empty build folder then showed that at 4e
 ``make synth-iso`` at c796e8d in clean-c's build folder (1 min 49 s) wrote a netlist equal to run iso-f's but for the source paths in its attributes, with ``registers added: link[1].u_link.isolate_q, link[2].u_link.isolate_q, link[3].u_link.isolate_q`` and none removed.
 Run clean-c, at a commit without that fix, is abandoned. The clean run of release 1.1 is to start again from an empty build folder at a commit that has it, as run clean-d, in two invocations.
 
+Run clean-d, commit 5d531fa (c796e8d with records, README, the review result and the pending row's text, which are inputs of no stage), clone ``clean11d``, build folder an empty directory:
+
+1. The first invocation ran from 18:28:40 to 23:44:46 UTC on 2026-12-26. It built the patched synthesis first (``iso_synth.done`` at 18:31:45; its comparison: ``registers added: link[1].u_link.isolate_q, link[2].u_link.isolate_q, link[3].u_link.isolate_q``, ``registers removed: none``, 23,438 cells before and 23,375 after), then every stage of both levels up to the top's ECO stage (partition: clock tree 19:03, route 20:23, ECO 22:08; top: clock tree 20:47, route 22:24, ECO 23:37). It passed the partition's sign-off (``SIGNOFF PASS doa_angle: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``, 22:10 to 22:51), the partition's release run, which started when that sign-off ended (``SIGNOFF PASS doa_angle: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``), the partition's SLVT share (15.11%), its scan shift and its routed floorplan check (52.9%). It was stopped at 23:44:46 UTC, seven minutes into the isolation stage, so that the record could land; the isolation stage, the ECO configuration's sign-off and the own checks on the ECO database are left for the second invocation, on the same clone, commit and build folder.
+2. Every stage stamp of release 1.0's stages equals clean-a's, and the stamps of the patched copy, the patched synthesis and the isolation stage equal those of run iso-f's build. Every output of release 1.0's stages equals clean-a's byte for byte (137 files), but for: the partition's SDC files from synthesis on, whose two fakeram derate lines come in another order (the same lines; ``eco_*_flow.figures.key``, which lists the SDC's hash, differs with them); the partition's globally routed database ``5_1_grt.odb``, whose routed successor ``5_2_route.odb`` and everything after it are equal; GDS, equal without their date records; SPEF, equal without the ``*DATE`` line. The patched synthesis netlist equals run iso-f's but for the source paths in its attributes.
+3. The partition's recorded figures in the clone's ``runs/signoff.csv`` are clean-c's (power 46.1613 mW, workload start 23,813.2 ns).
+
+Run clean-d reached the end of the top's ECO stage 24 minutes later in its run than clean-c had. For its first 73 minutes a trial ran on the spare cores at the lowest priority: ``make signoff SIGNOFF_ARGS=--record`` at 5d531fa in clean-c's build folder, whose stages from the partition's synthesis to the top's ECO stage clean-c had built. Its partition sign-off was stopped 35 minutes in to free the cores, and the trial was stopped when its isolation stage ended (18:31 to 19:40 UTC, under load), before its own checks. That isolation stage, run by make on a folder that make built from empty, wrote a database, netlist and DEF equal to run iso-f's byte for byte, its SPEF and its own extraction equal without the ``*DATE`` line, its GDS equal without date records, and figures of its own timing check in every mode equal to iso-f's. It is a trial and not part of any record of release 1.1.
+
 Not run
 -------
 
-The clean run of release 1.1 (one ``make signoff`` on a fresh clone with an empty build folder) has not run to its end: clean-b and clean-c were abandoned, and clean-d is still to run. ``signoff run --release`` on the ECO configuration and the top's views from the ECO database wait for it, so ``link_isolation`` stays in ``signoff/pending``.
+The clean run of release 1.1 (one ``make signoff`` on a fresh clone with an empty build folder) has not run to its end: clean-b and clean-c were abandoned, and clean-d's first invocation stopped seven minutes into the isolation stage; its second invocation, on the same clone, commit and build folder, is still to run. ``signoff run --release`` on the ECO configuration and the top's views from the ECO database wait for it, so ``link_isolation`` stays in ``signoff/pending``.
 A trial ``make views-top VIEWS_DIR=build/views_iso`` on run iso-f's database wrote all 14 views of the top, none empty, and its negative input failed as it must (9 min); the views of release 1.1 are to be written from the clean run's database.

@@ -8,7 +8,7 @@ Four placed copies of one hardened partition, `doa_angle`, hold the channel vect
 
 Release 1.0 is commit 3649e4b. `make signoff SIGNOFF_ARGS=--record`, run on a clean checkout of it with an empty build folder (run clean-a, `runs/clean-run.rst`), rebuilt both levels and gave SIGNOFF PASS for `doa_angle` (27 checks passed, 52.9% routed utilization) and for `doa_top` (28 checks passed: setup +13.5 ps at SS, hold +6.8 ps at FF, DRC and LVS clean, drop 1.40% on VDD), and every own check passed: flat timing, scan shift at both levels, domains, channels, SLVT share at both levels, the routed floorplan, memory BIST, the power-cycle simulation of the final netlists and the drop maps. `signoff run --release` then passed on both levels in the same checkout (doa_angle 28 checks, doa_top 29 checks), and `make views` wrote every hand-off view there. The target was invoked three times on the same build folder, because the first invocation was stopped with the machine's processes and in the second the top's `levels` check failed while a release run of the partition was under way in the same folder; the record gives each invocation's verdicts. Nothing of the sign-off command is open. `signoff/pending` holds one open item of the project's own: synthesis merges the four links' isolation registers into one, where the specification places one beside each link's clamps.
 
-Release 1.1 is in progress and not released yet. It gives each link its own isolation register and test-mode gate, as a functional ECO on release 1.0's final top database: the RTL change is `eco/link_isolation.patch`, which make applies to a copy (`make synth-iso`), the ECO is the scripted stage `make eco-iso`, and `signoff/doa_top_iso.toml` is its own sign-off configuration with the locked `doa_top` limits, a `[frozen]` table and goals. Release 1.0's RTL, constraints and scripts are unchanged, so `make` still rebuilds release 1.0's databases from its commit, and `make signoff-top` still signs off its top. The ECO's database of run iso-f (commit f95d9ba) gives `SIGNOFF PASS doa_top-iso` (30 checks: 13 cells added, 19 removed, none moved or resized, setup +15.4 ps at SS, hold +5.0 ps at FF in scan against release 1.0's +6.8 ps, 205.155 mW, drop 1.39% on VDD, all estimates where the fakeram views enter) and passes check-domains, scan shift and the other own checks (`runs/isolation-eco.rst`). `make signoff` signs off the partition, runs its release run, and builds and signs off the ECO with its own checks; its clean run for release 1.1 has not yet run to its end (runs clean-b and clean-c were abandoned; the second because at its commit `make signoff` did not build the patched synthesis netlist that the ECO's sign-off reads, fixed in c796e8d), and until one has passed, `link_isolation` stays in `signoff/pending` and the figures below stay those of release 1.0.
+Release 1.1 is in progress and not released yet. It gives each link its own isolation register and test-mode gate, as a functional ECO on release 1.0's final top database: the RTL change is `eco/link_isolation.patch`, which make applies to a copy (`make synth-iso`), the ECO is the scripted stage `make eco-iso`, and `signoff/doa_top_iso.toml` is its own sign-off configuration with the locked `doa_top` limits, a `[frozen]` table and goals. Release 1.0's RTL, constraints and scripts are unchanged, so `make` still rebuilds release 1.0's databases from its commit, and `make signoff-top` still signs off its top. The ECO's database of run iso-f (commit f95d9ba) gives `SIGNOFF PASS doa_top-iso` (30 checks: 13 cells added, 19 removed, none moved or resized, setup +15.4 ps at SS, hold +5.0 ps at FF in scan against release 1.0's +6.8 ps, 205.155 mW, drop 1.39% on VDD, all estimates where the fakeram views enter) and passes check-domains, scan shift and the other own checks (`runs/isolation-eco.rst`). `make signoff` signs off the partition, runs its release run, and builds and signs off the ECO with its own checks; its clean run for release 1.1 has not yet run to its end (runs clean-b and clean-c were abandoned; the second because at its commit `make signoff` did not build the patched synthesis netlist that the ECO's sign-off reads, fixed in c796e8d; run clean-d, at 5d531fa, rebuilt release 1.0's stages with stamps and outputs equal to clean-a's and passed the partition's sign-off and release run in its first invocation, and its second invocation, with the ECO stage, the ECO's sign-off and the own checks on the ECO database, is still to run), and until one has passed, `link_isolation` stays in `signoff/pending` and the figures below stay those of release 1.0.
 
 The figures below come from run clean-a. Every database, netlist and SPEF that it built is byte for byte that of runs angle-i and top-m, the ECO stages run at commits 8c7fcc2 (partition) and 9741420 (top) on the routed databases of runs angle-h and top-j (`runs/closure.rst`), so its figures are theirs. After release 1.0, the bench gained a lower bound on the length of a BIST run (commit 17e8c5d, `runs/mutants.rst`), which catches three more mutants; the RTL, constraints and flow are those of the release.
 
