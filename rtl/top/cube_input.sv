@@ -9,7 +9,7 @@ module cube_input (
   input  logic         cube_tuser,
 
   input  logic [8:0]   frame_rows,
-  input  logic         running,
+  input  logic         next_frame_angle,
   input  logic         angle_possible,
   input  logic         hold,
 
@@ -55,9 +55,13 @@ module cube_input (
   assign frame_start = row_start && row_count == 8'd0;
   assign last_row = {1'b0, row_count} == rows_latched - 9'd1;
 
+  // No frame is in progress while the next beat is a frame's first, also in the
+  // cycle in which that beat is accepted: with frames back to back it is the only
+  // such cycle, so the sequencer changes state at that edge, and the frame takes
+  // next_frame_angle, the mode of the state being entered.
   assign in_frame = !frame_start;
   assign angle_input = !frame_start && angle_latched;
-  assign between_frames = frame_start && !accept;
+  assign between_frames = frame_start;
 
   // beat, row and frame counting
   always_ff @(posedge clk) begin
@@ -75,7 +79,7 @@ module cube_input (
       end
       if (frame_start) begin
         rows_latched <= frame_rows;
-        angle_latched <= running;
+        angle_latched <= next_frame_angle;
       end
     end
   end
@@ -98,7 +102,7 @@ module cube_input (
     beat_entry <= entry_count;
     beat_row <= row_count;
     beat_frame_rows <= frame_start ? frame_rows : rows_latched;
-    beat_angle <= frame_start ? running : angle_latched;
+    beat_angle <= frame_start ? next_frame_angle : angle_latched;
   end
 
   // ring entries waiting for dispatch

@@ -177,6 +177,14 @@ module doa_top (
     end
   end
 
+  // The mode of a frame whose first beat is accepted: the sequencer changes state
+  // at that edge (between_frames), from IDLE to RUNNING with ANGLE_POWER and
+  // ANGLE_RUN set, from RUNNING to DRAIN with either cleared, so the frame is an
+  // angle frame exactly when the state being entered is RUNNING.
+  logic next_frame_angle;
+
+  assign next_frame_angle = (running || state == IDLE) && angle_power && angle_run;
+
   power_sequencer u_sequencer (
     .clk                    (clk_core),
     .rst_n                  (core_rst_n),
@@ -220,7 +228,7 @@ module doa_top (
     .cube_tlast      (cube_tlast),
     .cube_tuser      (cube_tuser),
     .frame_rows      (frame_rows),
-    .running         (running),
+    .next_frame_angle (next_frame_angle),
     .angle_possible  (state == IDLE || state == RUNNING),
     .hold            (bist_hold),
     .entry_retired   (entry_retired),
