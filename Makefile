@@ -161,11 +161,9 @@ top_vars = $(top_work)/objects/asap7/doa_top/base/vars.tcl
 # repairs the routed database's last timing and electrical misses.
 top_signoff = $(top_work)/results/asap7/doa_top/eco
 top_signoff_done = $(top_work)/eco.done
-# Release 1.1 adds an isolation register for each link by an ECO stage on
-# release 1.0's final top database (mk/iso.mk), and is signed off on it.
-top_final = $(top_work)/results/asap7/doa_top/iso
-top_final_done = $(top_work)/iso.done
-top_final_vars = $(top_work)/objects/asap7/doa_top/iso/vars.tcl
+top_final = $(top_signoff)
+top_final_done = $(top_signoff_done)
+top_final_vars = $(top_work)/objects/asap7/doa_top/eco/vars.tcl
 
 $(top_vars): $(top_config)
 	rm -f $@
@@ -230,18 +228,15 @@ $(angle_work)/eco.done: override NUM_CORES = $(ANGLE_ECO_THREADS)
 $(top_work)/%.done: override NUM_CORES = $(TOP_THREADS)
 $(top_work)/eco.done: override NUM_CORES = $(TOP_ECO_THREADS)
 
-include mk/checks.mk mk/power.mk mk/eco.mk mk/views.mk mk/mbist.mk mk/power_cycle.mk mk/iso.mk
+include mk/checks.mk mk/power.mk mk/eco.mk mk/views.mk mk/mbist.mk mk/power_cycle.mk
 
 # checks
 .PHONY: bench model-check own-checks early early-angle early-top check-floorplan cases test
 
 # mutants and coverage are judged on the RTL of each level; shortfalls stand in signoff/pending
-# The ECO configuration's RTL differs from the top's by a keep attribute, so
-# its mutants and coverage run in its sign-off only.
-bench: macro-libs iso-src
+bench: macro-libs
 	signoff run signoff/doa_angle.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/doa_angle.bench
 	signoff run signoff/doa_top.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/doa_top.bench
-	signoff run signoff/doa_top_iso.toml --only lock,design,bench -j 4 --out build/signoff/doa_top-iso.bench
 
 model-check:
 	python3 model/test_model.py
@@ -297,47 +292,40 @@ test:
 	$(MAKE) check-floorplan
 
 # sign-off
-# Rebuilds both levels to GDS from the committed files, release 1.0's top and
-# the ECO stage of release 1.1 on it, then runs the sign-off command on the
-# partition and on the ECO stage, and the project's own checks on the final
-# databases. It takes hours and runs outside CI. The parts run side by side,
-# each once the stages that it reads are built, so the partition's ECO stage,
-# sign-off and release run go on while the top is built. Every part runs, and
-# the target fails at the end if any part failed (make -k).
-# Release 1.0's own top sign-off is left out, because its stages are unchanged
-# and their verdict stands (make signoff-top runs it).
+# Rebuilds both levels to GDS from the committed files, runs the sign-off
+# command on each level and the project's own checks on the final databases.
+# It takes hours and runs outside CI. The parts run side by side, each once the
+# stages that it reads are built, so the partition's ECO stage, sign-off and
+# release run go on while the top is built. Every part runs, and the target
+# fails at the end if any part failed (make -k).
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 final_vars = SCAN_TOP_ODB=$(top_final)/6_final.odb CHANNELS_ODB=$(top_final)/6_final.odb
 angle_final_checks = scan-shift-angle check-floorplan-routed
 top_final_checks = scan-shift-top check-domains check-channels flat-timing mbist-sim power-cycle
-signoff_parts = signoff-angle signoff-angle-release signoff-iso signoff-ir-maps signoff-slvt-angle signoff-slvt-top \
+signoff_parts = signoff-angle signoff-angle-release signoff-top signoff-ir-maps signoff-slvt-angle signoff-slvt-top \
     $(addprefix signoff-,$(angle_final_checks) $(top_final_checks))
 
-.PHONY: signoff release-iso check-floorplan-routed signoff-top $(signoff_parts)
+.PHONY: signoff release-top check-floorplan-routed $(signoff_parts)
 signoff:
 	$(MAKE) -k -j$(SIGNOFF_JOBS) $(signoff_parts)
 
 signoff-angle: $(angle_work)/abstract_eco.done macro-libs
 	signoff run signoff/doa_angle.toml $(SIGNOFF_ARGS) -j 4 --out build/signoff/doa_angle
 
-# The partition's release run follows its sign-off at once. The ECO stage's
-# levels check waits for it, because a partition run still under way, with no
-# report yet, fails that check.
+# The partition's release run follows its sign-off at once. The top's levels
+# check waits for it, because a partition run still under way, with no report
+# yet, fails that check.
 signoff-angle-release: signoff-angle
 	signoff run signoff/doa_angle.toml --release -j 4 --out build/signoff/doa_angle.release
 
-signoff-iso: $(angle_work)/abstract_eco.done $(top_final_done) $(top_work)/iso_synth.done macro-libs | signoff-angle-release
-	signoff run signoff/doa_top_iso.toml $(SIGNOFF_ARGS) -j 8 --out build/signoff/doa_top-iso
-
-# the ECO stage's release run, after its recorded sign-off
-release-iso: $(angle_work)/abstract_eco.done $(top_final_done) $(top_work)/iso_synth.done macro-libs
-	signoff run signoff/doa_top_iso.toml --release -j 8 --out build/signoff/doa_top-iso.release
-
-# release 1.0's top
-signoff-top: $(angle_work)/abstract_eco.done $(top_signoff_done) macro-libs
+signoff-top: $(angle_work)/abstract_eco.done $(top_signoff_done) macro-libs | signoff-angle-release
 	signoff run signoff/doa_top.toml $(SIGNOFF_ARGS) -j 8 --out build/signoff/doa_top
+
+# the top's release run, after its recorded sign-off
+release-top: $(angle_work)/abstract_eco.done $(top_signoff_done) macro-libs
+	signoff run signoff/doa_top.toml --release -j 8 --out build/signoff/doa_top.release
 
 $(addprefix signoff-,$(angle_final_checks)): $(angle_work)/abstract_eco.done
 $(addprefix signoff-,$(top_final_checks)): $(angle_work)/abstract_eco.done $(top_final_done)
@@ -345,7 +333,7 @@ $(addprefix signoff-,$(angle_final_checks) $(top_final_checks)):
 	$(MAKE) $(patsubst signoff-%,%,$@) $(final_vars)
 
 # the drop maps are drawn from both sign-off runs
-signoff-ir-maps: signoff-angle signoff-iso
+signoff-ir-maps: signoff-angle signoff-top
 	$(MAKE) ir-maps
 
 signoff-slvt-angle: $(angle_work)/eco.done

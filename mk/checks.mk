@@ -4,7 +4,6 @@ SCAN_ANGLE_ODB ?= $(angle_signoff)/6_final.odb
 SCAN_TOP_ODB ?= $(top_results)/3_place.odb
 DOMAINS_ODB ?= $(SCAN_TOP_ODB)
 DOMAINS_PARTITION ?= $(angle_results)/1_2_yosys.v
-DOMAINS_RELEASE_ODB ?= $(top_signoff)/6_final.odb
 
 scan_angle = $(CHECKS_WORK)/scan_angle
 scan_top = $(CHECKS_WORK)/scan_top
@@ -50,13 +49,13 @@ scan-shift-top: $(SCAN_TOP_ODB) $(SCAN_ANGLE_ODB)
 
 # The reduced netlists of tests/cases/checks stand in for the negative inputs,
 # one with a buffer ahead of a clamp, one with a top flop in chain 6, one with
-# top chain 18 wired to its pin without the test-mode gate and one with the
-# chain-output clamps of link 1 on the test-mode gate of link 0.
-# Release 1.0's final netlist is a negative input, as its four links share one register.
+# top chain 18 wired to its pin without the test-mode gate, one with the
+# chain-output clamps of link 1 on the test-mode gate of link 0 and one with
+# the clamps of link 1 enabled from the isolation register of link 0.
 domains_check = python3 scripts/check_domains.py --config $(top_config)
 
-check-domains: $(DOMAINS_ODB) $(DOMAINS_PARTITION) $(DOMAINS_RELEASE_ODB)
-	mkdir -p $(domains)/release
+check-domains: $(DOMAINS_ODB) $(DOMAINS_PARTITION)
+	mkdir -p $(domains)
 	$(call write_netlist,$(DOMAINS_ODB),$(domains)/doa_top.v)
 	$(domains_check) --partition $(DOMAINS_PARTITION) --work $(domains) $(domains)/doa_top.v | tee $(domains)/check.log
 	$(domains_check) --work $(domains)/reduced tests/cases/checks/domains_top.v > $(domains)/reduced.log
@@ -72,10 +71,9 @@ check-domains: $(DOMAINS_ODB) $(DOMAINS_PARTITION) $(DOMAINS_RELEASE_ODB)
 	$(domains_check) --expect-fail --work $(domains)/shared tests/cases/checks/domains_shared_gate.v \
 	    > $(domains)/shared.log
 	grep -q '^FAIL u_angle1: the test-mode gate .* also serves clamps of u_angle0' $(domains)/shared.log
-	$(call write_netlist,$(DOMAINS_RELEASE_ODB),$(domains)/release/doa_top.v)
-	$(domains_check) --expect-fail --partition $(DOMAINS_PARTITION) --work $(domains)/release $(domains)/release/doa_top.v \
-	    > $(domains)/release.log
-	grep -q '^FAIL u_angle1: .* clamp enables reach the register link\[0\]\.u_link\.isolate_q' $(domains)/release.log
+	$(domains_check) --expect-fail --work $(domains)/register tests/cases/checks/domains_shared_register.v \
+	    > $(domains)/register.log
+	grep -q '^FAIL u_angle1: .* clamp enables reach the register link\[0\]\.u_link\.isolate_q' $(domains)/register.log
 
 # channels between the partitions of the top
 # The negative input moves u_angle2 1 um east, which opens its west channel to 13 um.

@@ -56,7 +56,7 @@ flat-timing:
 # supply drop maps
 # The drop is drawn against the typical corner's supply, at which [power] runs,
 # on the dense-scene frame. The run names go into the titles.
-ir_run = build/signoff/doa_top-iso
+ir_run = build/signoff/doa_top
 ir_angle_run = build/signoff/doa_angle
 ir_maps = build/ir_maps
 ir_supply = 0.7

@@ -32,16 +32,20 @@ add_pst_state ANGLE_OFF -pst doa_top_pst -state {ON OFF GND}
 
 # isolation
 # the clamps already exist in the RTL: one kit AND cell for each partition output bit,
-# in the iso_clamp instances of angle_link, with its other input at !isolate. -instance
-# names them so that no tool inserts isolation of its own, and every one of them must
-# survive synthesis and ECOs. the order follows the concatenation in angle_link.
+# in the iso_clamp instances of angle_link. -instance names them so that no tool inserts
+# isolation of its own, and every one of them must survive synthesis and ECOs. each link
+# enables its clamps from its own register isolate_q, one cycle behind the sequencer, so
+# each partition has its own strategies. the chain outputs are clamped outside test mode
+# as well, by the link's test-mode gate, which is their isolation signal. the order
+# follows the concatenation in angle_link.
 set angle_outputs {
   det_credit 1 pk_valid 1 pk_row 8 pk_doppler 6 pk_azimuth 5 pk_elevation 3
   pk_power 32 pk_last 1 slot_free 1 bist_done 1 bist_fail 10
 }
 
-set clamps {}
 for {set p 0} {$p < 4} {incr p} {
+  set link link\[$p\]/u_link
+  set clamps {}
   set bit 69
   foreach {port width} $angle_outputs {
     for {set i [expr {$width - 1}]} {$i >= 0} {incr i -1} {
@@ -51,20 +55,33 @@ for {set p 0} {$p < 4} {incr p} {
       } else {
         set pin u_angle$p/$port\[$i\]
       }
-      lappend clamps [list link\[$p\]/u_link/u_clamp/g_bit\[$bit\]/u_and $pin]
+      lappend clamps [list $link/u_clamp/g_bit\[$bit\]/u_and $pin]
     }
   }
+  set chain_clamps {}
   for {set i 0} {$i < 4} {incr i} {
-    lappend clamps [list link\[$p\]/u_link/u_scan_clamp/g_bit\[$i\]/u_and u_angle$p/scan_out\[$i\]]
+    lappend chain_clamps [list $link/u_scan_clamp/g_bit\[$i\]/u_and u_angle$p/scan_out\[$i\]]
   }
-}
 
-set_isolation ISO_ANGLE -domain PD_ANGLE \
-  -applies_to outputs \
-  -location parent \
-  -clamp_value 0 \
-  -isolation_power_net VDD \
-  -isolation_ground_net VSS \
-  -isolation_signal isolate \
-  -isolation_sense high \
-  -instance $clamps
+  set_isolation ISO_ANGLE$p -domain PD_ANGLE \
+    -elements [lmap clamp $clamps {lindex $clamp 1}] \
+    -applies_to outputs \
+    -location parent \
+    -clamp_value 0 \
+    -isolation_power_net VDD \
+    -isolation_ground_net VSS \
+    -isolation_signal $link/isolate_q \
+    -isolation_sense high \
+    -instance $clamps
+
+  set_isolation ISO_ANGLE${p}_CHAIN -domain PD_ANGLE \
+    -elements [lmap clamp $chain_clamps {lindex $clamp 1}] \
+    -applies_to outputs \
+    -location parent \
+    -clamp_value 0 \
+    -isolation_power_net VDD \
+    -isolation_ground_net VSS \
+    -isolation_signal $link/u_scan_clamp/enable \
+    -isolation_sense low \
+    -instance $chain_clamps
+}
