@@ -123,7 +123,7 @@ Register port crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The register port is a four-phase handshake on ``clk_reg``, and every ``reg_`` pin is registered on ``clk_reg`` next to the pin.
-The host must hold ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable while ``reg_req`` is high, and an access completes within 8 ``clk_reg`` cycles plus 8 ``clk_core`` cycles from ``reg_req`` rising.
+The host must hold ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable while ``reg_req`` is high, and an access completes within 8 ``clk_reg`` cycles plus 8 ``clk_core`` cycles from ``reg_req`` rising to ``reg_ack`` rising.
 Inside the block the request and done levels cross through two-flop synchronizers, and command and read data cross as qualified data.
 The mode SDCs bound those crossing paths to 909 ps and exclude them from hold. The chip must keep these exceptions and treat ``clk_core`` and ``clk_reg`` as asynchronous everywhere else.
 
@@ -136,7 +136,8 @@ Software sequence
 4. Set ``CONTROL.ANGLE_RUN``. The next frame is an angle frame.
 5. To stop, clear ``ANGLE_RUN`` (and ``ANGLE_POWER`` to switch the rail off). Points of frames already started stay angle points.
 
-After a power-down, a core reset, or a partition BIST run, step 3 must be repeated before angle operation.
+A core reset keeps the cosine table and returns ``CONTROL``, ``FRAME_ROWS``, ``CFAR_ALPHA``, ``VSTEP`` and the ego velocity to their reset values, so after a core reset steps 1 (the registers only) to 3 are repeated.
+After a power-down or a partition BIST run, step 3 must be repeated before angle operation, and after a top BIST run the cosine table is loaded again.
 
 Test
 ----
@@ -151,7 +152,7 @@ BIST       started by ``BIST_CONTROL``; results in ``BIST_TOP`` and ``BIST_ANGLE
 
 Through scan shift the tester holds ``test_mode``, ``pwr_ang_ack``, ``rst_core_n`` and ``rst_reg_n`` high.
 The partition chains pass their clamps only with the rail acknowledge high and the core out of reset, because each link's isolation register otherwise keeps its reset value.
-``test_mode`` is static during test. Outside test mode ``scan_in`` must be held low, and ``scan_out[15:0]`` is low.
+``test_mode`` is static during test. Outside test mode ``scan_en`` and ``scan_in`` must be held low, because the scan-inserted netlist shifts whenever ``scan_en`` is high, and ``scan_out[15:0]`` is low.
 
 What the views leave out
 ------------------------

@@ -41,7 +41,7 @@ test_mode          in    1       test mode, static during test
 
 Scan chains 0 to 15 are the partitions' chains (chain 4p+c is chain c of ``u_angle``\ p).
 Chains 16 to 18 are the top's clk_core chains and chain 19 the top's clk_reg chain.
-Outside test mode ``scan_in`` must be held low, and ``scan_out[15:0]`` is low.
+Outside test mode ``scan_en`` and ``scan_in`` must be held low, because the scan-inserted netlist shifts whenever ``scan_en`` is high. ``scan_out[15:0]`` is then low.
 Through scan shift the tester holds ``test_mode``, ``pwr_ang_ack``, ``rst_core_n`` and ``rst_reg_n`` high, so that the partition chains pass their clamps.
 
 Cube input
@@ -89,7 +89,7 @@ Every ``reg_`` input is sampled by a ``clk_reg`` register next to the pins and e
 A request is not acknowledged while ``clk_core`` logic is in reset. A request that is pending when the core reset ends is performed after it ends.
 There is one exception, because no asynchronous path enters the ``clk_reg`` domain. An access that the core completed just before a core reset began can still be acknowledged up to 4 ``clk_reg`` cycles into the reset.
 An access that a core reset cuts off before ``clk_reg`` has seen its completion is performed again after the reset. Software must therefore allow for a write in flight at a core reset taking effect twice.
-An access completes in at most 8 ``clk_reg`` cycles plus 8 ``clk_core`` cycles from ``reg_req`` rising.
+An access completes in at most 8 ``clk_reg`` cycles plus 8 ``clk_core`` cycles from ``reg_req`` rising to ``reg_ack`` rising.
 
 Registers
 ---------
@@ -122,12 +122,13 @@ address  name           access bits                                             
 0x31     POINT_COUNT    RO     [31:0] points transferred at the point output                     0
 ======== ============== ====== ================================================================= ============
 
-``FRAME_ROWS`` stores the written 32-bit value limited to the range 9 to 256, so a value of 300 stores 256.
+``FRAME_ROWS`` takes the written 32-bit value as unsigned and limits it to the range 9 to 256, so 300 and 0xFFFFFFFF both store 256.
 A value written while a frame is in progress acts from the next frame.
-``CFAR_ALPHA``, ``VSTEP`` and the ego velocity act from the next cell that uses them. Software writes them between frames.
+A write of ``CFAR_ALPHA``, ``VSTEP`` or the ego velocity during a frame takes effect at some cell of that frame, which is not specified, and for every cell from the next frame. Software writes them between frames.
+``BIST_ANGLE0`` to ``BIST_ANGLE3`` read 0 while the partitions are isolated or in reset, so a power-down or a core reset clears them.
 
 ``STATUS[3]`` is set from a frame's first accepted beat until its last point has been transferred at the point output.
-``STATUS[4]`` is set from a BIST start until the top controller and every started partition controller are done. The cube input and table writes are held during that time.
+``STATUS[4]`` is set from a BIST start until the top controller and every started partition controller are done. The cube input is held during that time, and table writes are dropped and flagged (section Table access).
 
 Sequencer states in ``STATUS[2:0]``:
 
@@ -169,7 +170,7 @@ cfg_addr  name         contents
 ========= ============ ====================================================
 
 The weights and ``ELEV_SHIFT`` are lost when VDD_ANG goes off, at a partition reset (``ELEV_SHIFT`` returns to 8) and, for the weights, when partition BIST runs.
-The cosine table is erased by top BIST. Software reloads them.
+Top BIST leaves every word of the cosine table zero. Software reloads the tables after each of these.
 
 Requests that meet
 ------------------
@@ -246,7 +247,7 @@ Partition link rules
 * After ``rst_n`` ends the partition holds two free slots, has two ``det_`` credits to give, and holds four ``pk_`` credits.
 * The top sends ``cw_`` beats of a row only into a free slot. Rows go into slot 0, 1, 0, 1 and so on from reset. A row is 1024 beats, with ``cw_first`` on its first beat. Beats of one row may have gaps.
 * The top sends the hit mask of a row only after the row's last beat, with one ``det_`` credit. The masks arrive in the order of the rows.
-* The partition pulses ``det_credit`` when a mask leaves its queue for the scheduler.
+* The partition pulses ``det_credit`` one cycle after the scheduler takes the mask's last detection. For an empty mask it pulses once the slots of every earlier row have been released.
 * The partition pulses ``slot_free`` for a row when the mask has arrived and the azimuth phase of the row's last detection has finished reading its banks, or when the mask is empty.
 * The partition sends a ``pk_`` message only while it holds a credit. It returns one to four peaks for every detection, the last with ``pk_last``.
 * ``pk_credit`` and ``det_valid`` can arrive in any cycle, also in the cycle in which the partition sends.

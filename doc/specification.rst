@@ -172,10 +172,15 @@ The input also stops at a row start while the row's partition has no free slot i
 Rate bound
 ~~~~~~~~~~
 
-At full input rate a row arrives every 1024 cycles. Row r can be tested after row r+4 has arrived, and its slot is needed for row r+8, 3072 cycles after row r+5 ends.
+At full input rate a row arrives every 1024 cycles. Row r can be tested after row r+4 has arrived, and its slot is needed for row r+8, which starts 3072 cycles after row r+4 ends.
 A partition therefore has about 3072 cycles less the CFAR latency for the detections of each of its rows.
-At 768 cycles a detection, up to three detections a row pass at full rate without throttling, and a fourth throttles the input by a few hundred cycles a row.
+With ``FRAME_ROWS`` a multiple of 4 and 768 cycles a detection, up to three detections a row pass at full rate without throttling, and a fourth throttles the input by a few hundred cycles a row.
 Rows with more detections drop ``cube_tready`` while the slot is busy, and the lanes then run back to back.
+
+With other values of ``FRAME_ROWS`` the bound does not hold at frame boundaries.
+Row r of a frame of N rows is tested once row min(r+4, N-1) has arrived, and row 0 of the next frame goes to partition 0 while that partition's older slot may still hold a row from the end of the previous frame.
+The first row of a frame can then wait for that slot, even with no detection at all.
+Nothing is lost, and the input simply waits.
 
 Partition micro-architecture
 ----------------------------
@@ -201,6 +206,7 @@ In the elevation phase the lanes read the four words of beam b from ``u_beams``,
 The power unit squares X, and the peak unit keeps three columns of eight powers, judges each column once its right neighbour column is known, and keeps the four highest-ranking peaks.
 
 The peaks of a detection move to a return buffer when its elevation phase ends. They leave one a cycle while credits allow.
+With credits at hand, ``pk_valid`` of the first peak is high 26 cycles after the last cycle of the elevation phase, the depth of the lane, power and peak pipelines at LANES 4.
 If the return buffer still holds peaks when the next detection's elevation phase would start, the lanes wait.
 
 Slot release
@@ -262,8 +268,8 @@ rst_reg_n    4 clk_reg       register port to idle with reg_ack low; clk_core re
 rst_n        16 clk_core     whole partition to reset state: slots free, queues and peaks empty, ELEV_SHIFT 8
 ============ =============== =================================================================================
 
-The sequencer's reset state keeps isolation on, ``rst_n`` asserted and ``pwr_ang_req`` low, with the partition clocks running while ``pwr_ang_ack`` is high.
-The sequencer then waits for ``pwr_ang_ack`` low and enters OFF, so a core reset clears the partitions together with the top, and a later power-up never sees a stale acknowledge.
+The sequencer's reset state is OFF (``STATUS`` code 0). It keeps isolation on, ``rst_n`` asserted and ``pwr_ang_req`` low, with the partition clocks running while ``pwr_ang_ack`` is high, so a core reset clears the partitions together with the top.
+A power-up asked for while ``pwr_ang_ack`` is still high waits in POWER_UP until it falls, so it never sees a stale acknowledge.
 
 Inside the partition, ``rst_n`` passes one flop whose asynchronous set is driven by ``rst_n`` itself, so the partition reset is already asserted at the first edge of a clock that the top ungates during reset.
 Release still comes one clk_core edge after ``rst_n`` rises.
@@ -284,6 +290,7 @@ step power down (ANGLE_RUN or ANGLE_POWER cleared)                power up (ANGL
 ==== =========================================================== ==============================================================
 
 After DRAIN the sequencer enters IDLE if ANGLE_POWER is still set, and POWER_DOWN otherwise.
+ANGLE_POWER cleared in IDLE enters POWER_DOWN at once, so the power-down starts at step 3, without DRAIN.
 State changes between IDLE, RUNNING and DRAIN happen only between frames at the input, so every point of one frame has the same kind.
 
 Each partition output bit passes a kit AND cell in the wrapper ``iso_clamp`` in the top, whose other input is low while isolation is on, so the clamp value is 0.
