@@ -140,7 +140,7 @@ It produces one decision a bin and the row's 64-bit hit mask, and counts the row
 Dispatch and frames
 ~~~~~~~~~~~~~~~~~~~
 
-The mode of a frame is fixed when its first beat is accepted: it is an angle frame when the sequencer is RUNNING at that moment.
+The mode of a frame is fixed when its first beat is accepted. The sequencer can change state at that edge, and the frame is an angle frame when the state entered is RUNNING, that is with ANGLE_POWER and ANGLE_RUN set in IDLE or RUNNING.
 Only the rows of angle frames are written into partitions.
 The hit mask of a row of an angle frame goes to partition r mod 4 as one ``det_`` message, empty or not. The hits of a row of a detection-only frame go to the point generator one by one in rising bin order.
 
@@ -244,6 +244,8 @@ scan       both ports  100 MHz                         scan shift
 ========== =========== =============================== =====================
 
 The top gates each partition's clock with one clock gate a partition (kit ICG behind the wrapper ``clock_gate``), whose test enable is ``test_mode``.
+These four gates close only while VDD_ANG is off, and no other clock is gated. Registers that load under an enable hold their value through a multiplexer ahead of D, so in operation no flop is clock gated.
+The statement of work (section 3, Power domains) asks for clock gating throughout, which the design does not meet.
 
 Register port crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -291,7 +293,8 @@ step power down (ANGLE_RUN or ANGLE_POWER cleared)                power up (ANGL
 
 After DRAIN the sequencer enters IDLE if ANGLE_POWER is still set, and POWER_DOWN otherwise.
 ANGLE_POWER cleared in IDLE enters POWER_DOWN at once, so the power-down starts at step 3, without DRAIN.
-State changes between IDLE, RUNNING and DRAIN happen only between frames at the input, so every point of one frame has the same kind.
+State changes between IDLE, RUNNING and DRAIN happen only while no frame is in progress at the input, which includes the cycle that accepts a frame's first beat, so every point of one frame has the same kind.
+With frames back to back that cycle is the only one between frames, and a mode change still takes effect at the next frame.
 
 Each partition output bit passes a kit AND cell in the wrapper ``iso_clamp`` in the top, whose other input is low while isolation is on, so the clamp value is 0.
 Each partition's link registers the sequencer's isolation next to its clamps, so a clamp follows the sequencer one cycle later. The sequencer's steps last many cycles, so the extra cycle changes no order of events.
@@ -299,7 +302,6 @@ The four link registers hold the same value, and synthesis merges equal register
 Each register (``link[k].u_link.isolate_q``) is a non-scan flop placed beside its link's clamps.
 It drives the 69 functional clamps of its link through buffers and inverters only, and the 4 chain-output clamps through one test-mode AND gate of its own, and no cell on these paths serves another link.
 The registers stay off the scan chains, because in test mode they release the clamps through which the partition chains pass.
-Release 1.0 has one merged register for all four links; release 1.1 has the four registers.
 ``pwr_ang_req`` is driven from a register next to its pin, one cycle after the sequencer's request.
 In test mode ``pwr_ang_req`` is forced high by a kept OR cell, and isolation is released only while ``pwr_ang_ack`` is high.
 
