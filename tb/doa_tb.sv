@@ -819,36 +819,18 @@ module doa_tb;
   endtask
 
   // tests
-  task automatic test_workload();
+  localparam int WORKLOAD_FRAMES = 3;
+
+  // first points of successive detections of a row, over the rows with four or more
+  function automatic void add_detection_intervals(inout longint interval_sum, inout int interval_count);
     longint first_seen [int];
     longint times [$];
-    longint interval_sum;
-    int interval_count;
-    realtime start_time;
-
-    // partition BIST first, because it erases the weights
-    load_case("workload");
-    power_up();
-    run_bist(32'h1);
-    load_weights(1'b0);
-    load_cosine();
-    set_parameters();
-    reg_expect(REG_FLAGS, '0, "flags after loading");
-    start_run();
-    ready_mode = READY_HIGH;
-    valid_gap_percent = 0;
-    start_time = $realtime;
-    send_frames(0, 0);
-    wait_frames(1);
-    $display("workload: %0d beats in %0d cycles to the last point", beats_accepted, last_point_cycle - first_beat_cycle);
 
     foreach (kept_points[i]) begin
       int detection;
       detection = kept_points[i][58:45];
       if (!first_seen.exists(detection)) first_seen[detection] = kept_cycles[i];
     end
-    interval_sum = 0;
-    interval_count = 0;
     for (int row = 0; row < 256; row++) begin
       times.delete();
       for (int bin = 0; bin < 64; bin++) begin
@@ -861,18 +843,121 @@ module doa_tb;
         interval_count++;
       end
     end
+  endfunction
+
+  task automatic test_workload();
+    longint interval_sum;
+    int interval_count;
+    longint base_beats;
+    longint row_end [$];
+    longint start_cycle;
+    longint end_cycle;
+    longint start_beats;
+    longint end_beats;
+    realtime start_time;
+    realtime end_time;
+    longint row_three_cycle;
+    longint boundary_stall;
+    longint largest_stall;
+
+    // partition BIST first, because it erases the weights
+    load_case("workload");
+    power_up();
+    run_bist(32'h1);
+    load_weights(1'b0);
+    load_cosine();
+    set_parameters();
+    reg_expect(REG_FLAGS, '0, "flags after loading");
+    start_run();
+    ready_mode = READY_HIGH;
+    valid_gap_percent = 0;
+    base_beats = beats_accepted;
+    repeat (WORKLOAD_FRAMES) send_frames(0, 0);
+
+    // Row r goes to partition r mod 4 and is tested once row r+4 has arrived, so partition 3 starts
+    // last, on the mask of row 3, which cannot leave before the last beat of row 7. The window opens
+    // at that beat, a CFAR latency before partition 3 starts, and closes at the last beat of the run.
+    interval_sum = 0;
+    interval_count = 0;
+    start_cycle = -1;
+    end_cycle = -1;
+    row_three_cycle = -1;
+    fork
+      begin
+        for (int row = 0; row < 16 * WORKLOAD_FRAMES; row++) begin
+          wait (beats_accepted == base_beats + 1024 * (row + 1));
+          row_end.push_back(cycle);
+          if (row == 7) begin
+            start_cycle = cycle;
+            start_beats = beats_accepted;
+            start_time = core_edge_time;
+          end
+        end
+        end_cycle = cycle;
+        end_beats = beats_accepted;
+        end_time = core_edge_time;
+      end
+
+      // the source keeps a beat waiting through the window
+      while (end_cycle < 0) begin
+        @(posedge clk_core);
+        if (start_cycle >= 0 && end_cycle < 0 && !cube_tvalid) fail("cube_tvalid low inside the workload window");
+      end
+
+      for (int frame = 0; frame < WORKLOAD_FRAMES; frame++) begin
+        wait_frames(frame + 1);
+        add_detection_intervals(interval_sum, interval_count);
+        if (frame == 0) begin
+          foreach (kept_points[i]) begin
+            if (kept_points[i][62] && kept_points[i][58:51] == 3 && row_three_cycle < 0) row_three_cycle = kept_cycles[i];
+          end
+        end
+      end
+    join
+    $display("workload: %0d beats in %0d cycles to the last point", beats_accepted - base_beats,
+             last_point_cycle - first_beat_cycle);
+
+    // a peak leaves at the end of its detection's elevation phase, one detection time after the lanes take it
+    if (row_three_cycle < 0) begin
+      fail("no angle point of row 3 in the first workload frame");
+    end else if (row_three_cycle - start_cycle < 768) begin
+      fail($sformatf("first point of row 3 only %0d cycles after the last beat of row 7", row_three_cycle - start_cycle));
+    end else begin
+      $display("workload: partition 3 starts at most %0d cycles into the window", row_three_cycle - start_cycle - 768);
+    end
+
+    // Four detections a row keep the input below full rate. Row r+8 needs the slot of row r, which is
+    // freed 2816 cycles (three detections and an azimuth phase) after the mask of row r, and that mask
+    // comes a CFAR latency after the end of row r+4, so most row starts wait some tens of cycles. Row 8
+    // of a later frame waits about a thousand more, because the first mask of a frame is held until the
+    // frame before has left the point output.
+    boundary_stall = 0;
+    largest_stall = 0;
+    for (int row = 8; row < 16 * WORKLOAD_FRAMES; row++) begin
+      longint stall;
+      stall = row_end[row] - row_end[row - 1] - 1024;
+      if (row % 16 == 8 && row > 16) boundary_stall += stall;
+      if (stall > largest_stall) largest_stall = stall;
+    end
+    $display("workload: %0d stall cycles at row 8 of the later frames, %0d at other row starts, at most %0d at one",
+             boundary_stall, end_cycle - start_cycle - (end_beats - start_beats) - boundary_stall,
+             largest_stall);
+
     if (interval_count == 0) begin
       fail("no row with four detections");
     end else begin
       $display("FIGURE detection_cycles %0.1f", real'(interval_sum) / interval_count);
     end
     $display("FIGURE workload_start_ns %0.1f", start_time);
-    $display("FIGURE workload_end_ns %0.1f", $realtime);
-    expect_counts(1, case_points(0, 0));
-    expect_bist_held("after the workload frame");
+    $display("FIGURE workload_end_ns %0.1f", end_time);
+    $display("FIGURE workload_cycles %0d", end_cycle - start_cycle);
+    $display("FIGURE workload_beats %0d", end_beats - start_beats);
+    $display("FIGURE workload_stall_cycles %0d", end_cycle - start_cycle - (end_beats - start_beats));
+    expect_counts(WORKLOAD_FRAMES, WORKLOAD_FRAMES * case_points(0, 0));
+    expect_bist_held("after the workload frames");
 
     // The partitions see no other run, so the ranking scene follows here, after the figures.
-    run_ranking(case_points(0, 0));
+    run_ranking(WORKLOAD_FRAMES, WORKLOAD_FRAMES * case_points(0, 0));
   endtask
 
   // done stays set and the fail bits clear from the BIST run until the next start or reset
@@ -885,7 +970,7 @@ module doa_tb;
   // Ties and near ties between peaks, saturation and ELEV_SHIFT 0. The output is held low until the
   // partitions wait with full return buffers, and the power-down asked for during the frame then
   // waits in DRAIN for its points.
-  task automatic run_ranking(input longint points_before);
+  task automatic run_ranking(input int frames_before, input longint points_before);
     longint beats_before;
 
     reg_set(REG_CONTROL, ANGLE_POWER);
@@ -908,8 +993,8 @@ module doa_tb;
     reg_expect(REG_STATUS, FRAME_IN_PROGRESS | DRAIN, "STATUS while the ranking frame drains");
     ready_mode = READY_RANDOM;
     ready_percent = 60;
-    wait_frames(2);
-    expect_counts(2, points_before + case_points(0, 0));
+    wait_frames(frames_before + 1);
+    expect_counts(frames_before + 1, points_before + case_points(0, 0));
     wait_state(OFF, 5000);
     @(negedge clk_core);
     if (pwr_ang_req) fail("pwr_ang_req high in OFF");
