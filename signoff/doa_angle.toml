@@ -53,7 +53,7 @@ reason = "scan flops are swapped in and chains are stitched after synthesis"
 
 [power]
 workload = "test=workload"
-# the dense-scene frame only, ahead of the BIST, stall and power cycles of the run
+# three dense-scene frames back to back, from the last beat of row 7 to the last beat, between the BIST run and the ranking frame
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
