@@ -297,6 +297,20 @@ def case_power():
     return settings, frames, [default_weights()] * 4, cosine_table()
 
 
+def case_modes():
+    settings = model.Settings(frame_rows=12, cfar_alpha=40, vstep=-48, ego_vx=250, ego_vy=-900, ego_vz=110, elev_shift=9)
+    draw = Draw(17)
+    frames = []
+    for number, angle in enumerate((True, False, False)):
+        frame = Frame(12, 71 + number, 6, angle)
+        for row in (0, 11):
+            random_targets(frame, draw, row, 1, (2000, 9000))
+        for row in sorted({draw.integer(1, 10) for _ in range(3)}):
+            random_targets(frame, draw, row, 1, (2000, 9000))
+        frames.append(frame)
+    return settings, frames, [default_weights()] * 4, cosine_table()
+
+
 def case_dense_row():
     settings = model.Settings(frame_rows=16, cfar_alpha=32, vstep=3, elev_shift=15)
     draw = Draw(15)
@@ -542,6 +556,7 @@ CASES = {
     "frames": case_frames,
     "backpressure": case_backpressure,
     "power": case_power,
+    "modes": case_modes,
     "dense_row": case_dense_row,
     "tables": case_tables,
     "ranking": case_ranking,
@@ -706,6 +721,13 @@ def check_rules(name, results, frame_rows):
     elif name == "power":
         for row_counts in rows:
             assert 0 in row_counts and last_row in row_counts
+    elif name == "modes":
+        # row 4 must leave its slot in partition 0 before the frame ends, so that the next frame
+        # can start in the cycle after the last beat
+        assert frame_rows == 12
+        for row_counts in rows:
+            assert 0 in row_counts and last_row in row_counts
+            assert row_counts.get(4, 0) <= 1
     elif name == "dense_row":
         assert frame_rows == 16
         assert rows[0][4] >= 16
