@@ -164,6 +164,9 @@ module doa_tb;
   longint beats_accepted = 0;
   longint first_beat_cycle = 0;
   int frames_started = 0;
+  bit back_to_back = 1'b0;
+  longint frame_first_cycle = -1;
+  longint frame_last_cycle = -1;
   int expected_frames [$];
 
   int ready_mode = READY_HIGH;
@@ -359,9 +362,17 @@ module doa_tb;
             expected_frames.push_back(source_frame);
             frames_started++;
             if (frames_started == 1) first_beat_cycle = cycle;
+            if (back_to_back && frame_last_cycle >= 0 && cycle != frame_last_cycle + 1) begin
+              fail($sformatf("frame %0d started %0d cycles after the last beat of the frame before, not in the next cycle",
+                             source_frame, cycle - frame_last_cycle));
+            end
+            frame_first_cycle = cycle;
           end
           source_beat++;
-          if (source_beat == frame_rows * 1024) source_active = 1'b0;
+          if (source_beat == frame_rows * 1024) begin
+            source_active = 1'b0;
+            frame_last_cycle = cycle;
+          end
         end
         cube_tvalid = 1'b0;
       end
@@ -993,6 +1004,120 @@ module doa_tb;
     send_frames(4, 4);
     wait_frames(5);
     expect_counts(5, case_points(0, 4));
+
+    run_modes(5, case_points(0, 4));
+  endtask
+
+  function automatic string state_name(int state);
+    case (state)
+      OFF: return "OFF";
+      POWER_UP: return "POWER_UP";
+      IDLE: return "IDLE";
+      RUNNING: return "RUNNING";
+      DRAIN: return "DRAIN";
+      POWER_DOWN: return "POWER_DOWN";
+      default: return $sformatf("state %0d", state);
+    endcase
+  endfunction
+
+  // Five frames back to back, each first beat accepted in the cycle after the last beat of the
+  // frame before. CONTROL is written at row 4 of frames 0, 2 and 3, and the write is acknowledged
+  // before the frame ends. STATUS is read without pause, and every read that lies inside one frame
+  // must show that frame's state, because IDLE, RUNNING and DRAIN change only between frames.
+  task automatic run_modes(input longint frames_before, input longint points_before);
+    int order [5] = '{0, 1, 2, 0, 1};
+    int state_in_frame [5] = '{RUNNING, DRAIN, IDLE, RUNNING, DRAIN};
+    bit write_in_frame [5] = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0};
+    logic [31:0] control_in_frame [5] = '{ANGLE_POWER, '0, ANGLE_POWER | ANGLE_RUN, '0, '0};
+    bit written [5] = '{5{1'b0}};
+    bit reported [5] = '{5{1'b0}};
+    bit slow_reported = 1'b0;
+    int trail [$];
+    int started_before;
+    longint stream_start = -1;
+    longint limit;
+    logic [31:0] status;
+    string seen;
+
+    reg_set(REG_CONTROL, ANGLE_POWER);
+    wait_state(IDLE, 5000);
+    load_case("modes");
+    load_weights(1'b0);
+    load_cosine();
+    set_parameters();
+    reg_expect(REG_FLAGS, '0, "flags after loading the modes case");
+    start_run();
+
+    // a slow rail keeps POWER_DOWN long enough for a STATUS read to see it
+    rail_fall_cycles = 400;
+
+    ready_mode = READY_HIGH;
+    valid_gap_percent = 0;
+    back_to_back = 1'b1;
+    frame_last_cycle = -1;
+    started_before = frames_started;
+    foreach (order[k]) source_queue.push_back(order[k]);
+    last_progress = cycle;
+    limit = cycle + 5 * frame_rows * 1024 + 20000;
+
+    forever begin
+      int frame_at_start;
+      int frame_at_end;
+      bit one_frame;
+
+      frame_at_start = frames_started - started_before - 1;
+      reg_get(REG_STATUS, status);
+      frame_at_end = frames_started - started_before - 1;
+      if (frame_at_end >= 0 && stream_start < 0) stream_start = frame_first_cycle;
+      if (trail.size() == 0 || trail[$] != status[2:0]) trail.push_back(status[2:0]);
+
+      // a read inside one frame
+      one_frame = frame_at_start == frame_at_end && frame_at_start >= 0 && (frame_at_start < 4 || source_active);
+      if (one_frame && status[3] !== 1'b1) begin
+        fail($sformatf("STATUS %08h in back-to-back frame %0d has no frame in progress", status, frame_at_start));
+      end
+      if (status[31:4] != 0) fail($sformatf("STATUS %08h in back-to-back frame %0d shows BIST busy", status, frame_at_start));
+      if (one_frame && !reported[frame_at_start] && status[2:0] != state_in_frame[frame_at_start]) begin
+        fail($sformatf("STATUS shows %s in back-to-back frame %0d, expected %s", state_name(status[2:0]),
+                       frame_at_start, state_name(state_in_frame[frame_at_start])));
+        reported[frame_at_start] = 1'b1;
+      end
+      if (one_frame && frame_at_start == 4) reported[4] = 1'b1;
+
+      // frame 0 must be complete at the output before frame 2 starts, or DRAIN cannot end there
+      if (frame_at_end >= 2 && frames_checked == frames_before && !slow_reported) begin
+        fail("back-to-back frame 0 was not complete at the point output when frame 2 started");
+        slow_reported = 1'b1;
+      end
+
+      if (frame_at_end >= 0 && frame_at_end < 5 && source_active && source_beat >= 4 * 1024
+          && write_in_frame[frame_at_end] && !written[frame_at_end]) begin
+        reg_set(REG_CONTROL, control_in_frame[frame_at_end]);
+        written[frame_at_end] = 1'b1;
+        if (frames_started - started_before - 1 != frame_at_end || !source_active) begin
+          fail($sformatf("CONTROL write in back-to-back frame %0d was acknowledged after the frame", frame_at_end));
+        end
+      end
+
+      if (frames_checked >= frames_before + 5 && status[2:0] == OFF) break;
+      if (cycle > limit || cycle - last_progress > stall_limit) begin
+        fail($sformatf("back-to-back frames: %0d of 5 started, %0d received, STATUS %08h",
+                       frames_started - started_before, frames_checked - frames_before, status));
+        finish_test();
+      end
+    end
+
+    seen = "";
+    foreach (trail[k]) seen = {seen, k > 0 ? " " : "", state_name(trail[k])};
+    $display("modes: %0d beats of 5 frames back to back in %0d cycles, STATUS %s", 5 * frame_rows * 1024,
+             frame_last_cycle - stream_start + 1, seen);
+    if (seen != "RUNNING DRAIN IDLE RUNNING DRAIN POWER_DOWN OFF") fail($sformatf("STATUS went through %s", seen));
+
+    expect_counts(frames_before + 5, points_before + case_points(0, 2) + case_points(0, 1));
+    @(negedge clk_core);
+    if (pwr_ang_req) fail("pwr_ang_req high in OFF");
+    back_to_back = 1'b0;
+    rail_fall_cycles = 60;
   endtask
 
   task automatic test_dense_row();
