@@ -36,9 +36,12 @@ R10  A partition outline set at synthesis misses 53% after     medium   outline 
      routing because of hold buffers and growth.                        area of run angle-d (17,180 um2 at 53%)                 (``make check-floorplan-routed``), runs angle-d, angle-e
 R11  Macro power is counted twice in the IR load.              medium   run-time copies of the fakeram Liberty without power    sign-off power and IR runs (``make macro-libs``);
                                                                         groups                                                  partition power 76.5 to 42.8 mW on angle-d
-S1   A mode change at a frame boundary hangs the drain when    high     the mode is latched at each frame's first beat and      ``+test=power`` (ANGLE_RUN and ANGLE_POWER
-     frames arrive back to back, and a frame started at the             carried with the frame; only angle frames are written   cleared in mid-stream with continuous input)
-     dispatcher's boundary uses stale bank data.                        into partitions; every mask of an angle frame is sent
+S1   A mode change at a frame boundary hangs the drain when    high     the mode is latched at each frame's first beat and      ``+test=power`` (with each frame's first beat one
+     frames arrive back to back, and a frame started at the             carried with the frame; the sequencer also changes      cycle after the last beat of the frame before,
+     dispatcher's boundary uses stale bank data.                        state in the cycle that accepts a first beat, and the   ANGLE_RUN cleared, set again and ANGLE_POWER
+                                                                        frame takes the mode of the state entered; only angle   cleared during frames; STATUS read throughout)
+                                                                        frames are written into partitions; every mask of an
+                                                                        angle frame is sent
 S2   With the output stalled and a quiet scene, the ring       high     a ring entry is reused only when its row has no         ``+test=backpressure`` (one detection, then
      overwrites a row whose points are still waiting, because           detection without points; the check is part of the      more than 16 empty rows under a stalled output)
      empty masks free slots without credits.                            registered cube_tready
@@ -68,7 +71,7 @@ R8   four-state check passes at both levels; scan shift passes through the parti
 R9   sign-off timing passes in every mode at both levels (clean-a): partition setup +4.3 ps, hold +7.8 ps; top setup +13.5 ps, hold +6.8 ps; flat timing on both final netlists setup +4.3 ps, hold +9.0 ps
 R10  ``make check-floorplan-routed`` reads 52.9% on clean-a and passes
 R11  sign-off power on the dense-scene frame (clean-a): partition 46.2 mW, top 205.1 mW; drop at the top 1.40% (VDD), 1.15% (VDD_ANG), 1.26% (VSS) (estimates: fakeram views)
-S1   ``+test=power`` passes
+S1   ``+test=power`` passes at commit cb64711; with the RTL of commit 4183cb6 it fails (``STATUS shows RUNNING in back-to-back frame 1, expected DRAIN``, and the points of that frame are angle points)
 S2   ``+test=backpressure`` passes
 S3   ``+test=workload`` passes, and the model's self-tests with equal elevation powers pass
 ==== =================================================================================================

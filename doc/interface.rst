@@ -59,6 +59,7 @@ A row can be taken when both of these hold:
 * its ring entry is free, which means that the row 16 rows earlier has been tested by the CFAR, has been used as training for every row that needs it, and has no detection whose points are not yet in the point queue;
 * in an angle frame, the partition that owns the row has a free slot.
 
+While the sequencer is IDLE or RUNNING, the first row of every frame also waits for a free slot in partition 0, because the frame's mode is fixed only when its first beat is accepted.
 Once the first beat of a row is accepted, ``cube_tready`` stays high for the rest of the row, so the source can always send a row at full rate.
 The source may hold ``cube_tvalid`` low at any time. ``cube_tready`` does not depend on ``cube_tvalid``.
 
@@ -182,6 +183,8 @@ CONTROL written during POWER_UP or POWER_DOWN  the sequence in progress complete
 ANGLE_RUN set while OFF                        no effect until ANGLE_POWER is set and the power-up ends
 ANGLE_RUN cleared while RUNNING                the next frame is detection-only; DRAIN lasts until the last angle frame is done
 ANGLE_POWER cleared while RUNNING              as ANGLE_RUN cleared, then the power-down follows DRAIN
+ANGLE_RUN set while DRAIN                      DRAIN completes, then IDLE and RUNNING are entered at frame boundaries, so with
+                                               frames back to back the first frame after the drain is still detection-only
 table write while RUNNING or DRAIN             cosine and cfg writes are dropped and flagged
 table write while OFF                          cfg writes dropped and flagged, cosine writes performed
 BIST start while a frame is in progress        refused, FLAGS.BIST_REFUSED set
