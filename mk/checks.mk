@@ -47,6 +47,9 @@ scan-shift-top: $(SCAN_TOP_ODB) $(SCAN_ANGLE_ODB)
 	    > $(scan_top)/cut/check.log
 	grep -q '^chain 16: broken after flop' $(scan_top)/cut/check.log
 
+# The UPF's isolation strategies must name, for each partition's clamps, the
+# register or gate that enables them; the UPF that named the sequencer's
+# isolate for all 292 clamps is their negative input.
 # The reduced netlists of tests/cases/checks stand in for the negative inputs,
 # one with a buffer ahead of a clamp, one with a top flop in chain 6, one with
 # top chain 18 wired to its pin without the test-mode gate, one with the
@@ -54,10 +57,15 @@ scan-shift-top: $(SCAN_TOP_ODB) $(SCAN_ANGLE_ODB)
 # the clamps of link 1 enabled from the isolation register of link 0.
 domains_check = python3 scripts/check_domains.py --config $(top_config)
 
-check-domains: $(DOMAINS_ODB) $(DOMAINS_PARTITION)
+check-domains: $(DOMAINS_ODB) $(DOMAINS_PARTITION) upf/doa_top.upf
 	mkdir -p $(domains)
 	$(call write_netlist,$(DOMAINS_ODB),$(domains)/doa_top.v)
-	$(domains_check) --partition $(DOMAINS_PARTITION) --work $(domains) $(domains)/doa_top.v | tee $(domains)/check.log
+	$(domains_check) --partition $(DOMAINS_PARTITION) --upf upf/doa_top.upf --work $(domains) $(domains)/doa_top.v \
+	    | tee $(domains)/check.log
+	$(domains_check) --expect-fail --partition $(DOMAINS_PARTITION) --upf tests/cases/checks/doa_top_shared.upf \
+	    --work $(domains)/upf $(domains)/doa_top.v > $(domains)/upf.log
+	grep -q '^FAIL UPF ISO_ANGLE: isolation signal isolate sense high, but its functional clamps are enabled from link\[0\]' \
+	    $(domains)/upf.log
 	$(domains_check) --work $(domains)/reduced tests/cases/checks/domains_top.v > $(domains)/reduced.log
 	$(domains_check) --expect-fail --work $(domains)/buffered tests/cases/checks/domains_buffered_clamp.v \
 	    > $(domains)/buffered.log

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import re
+import subprocess
 import sys
 from collections import Counter, defaultdict
 from fnmatch import fnmatchcase
@@ -197,6 +198,100 @@ def check_isolation(design, partitions, clamps):
     return problems
 
 
+UPF_COMMANDS = ('upf_version create_power_domain create_supply_port create_supply_net connect_supply_net '
+                'set_domain_supply_net add_port_state create_pst add_pst_state')
+
+
+def read_upf(path, work):
+    """isolation strategies of a UPF file, read by tclsh with the other commands ignored"""
+    driver = work / 'upf_read.tcl'
+    driver.write_text(
+        f'foreach command {{{UPF_COMMANDS}}} {{ proc $command args {{}} }}\n'
+        'proc unknown args { error "unknown UPF command [lindex $args 0]" }\n'
+        'proc set_isolation {name args} {\n'
+        '    array set option {-isolation_signal {} -isolation_sense {} -instance {}}\n'
+        '    array set option $args\n'
+        '    puts "strategy $name $option(-isolation_signal) $option(-isolation_sense)"\n'
+        '    foreach pair $option(-instance) { puts "clamp $name [lindex $pair 0] [lindex $pair 1]" }\n'
+        '}\n'
+        f'source {{{Path(path).resolve()}}}\n')
+    result = subprocess.run(['tclsh', str(driver)], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CheckError(f'tclsh cannot read {path}: {result.stderr.strip()[:300]}')
+    strategies = {}
+    for line in result.stdout.splitlines():
+        fields = line.split()
+        if len(fields) == 4 and fields[0] == 'strategy':
+            strategies[fields[1]] = {'signal': fields[2], 'sense': fields[3], 'clamps': []}
+        elif len(fields) == 4 and fields[0] == 'clamp' and fields[1] in strategies:
+            strategies[fields[1]]['clamps'].append((fields[2], fields[3]))
+        else:
+            raise CheckError(f'unparsed line from {path}: {line}')
+    if not strategies:
+        raise CheckError(f'{path} declares no isolation strategy')
+    return strategies
+
+
+def upf_pin_bit(root, pin):
+    match = re.fullmatch(r'(\w+)/(\w+)(?:\[(\d+)\])?', pin)
+    if not match:
+        return None
+    instance, port, index = match.groups()
+    return root.pin_bit(instance, port, int(index) if index is not None else 0)
+
+
+def check_upf(design, partitions, clamps, strategies):
+    """each strategy covers the clamps of one partition and names the signal that enables them"""
+    problems = []
+    root = design.module(())
+    owner = {cell: (instance, chain_output) for instance in partitions for cell, chain_output in clamps[instance]}
+    covered = Counter()
+    for name, strategy in sorted(strategies.items()):
+        cells = []
+        for path, pin in strategy['clamps']:
+            cell = path.replace('/', '.')
+            if cell not in owner:
+                problems.append(f'UPF {name}: {path} is not a clamp of a partition output')
+                continue
+            bit = upf_pin_bit(root, pin)
+            loads = root.loads.get(bit, []) if bit is not None else []
+            if [load[0] for load in loads] != [cell]:
+                problems.append(f'UPF {name}: {path} is not the clamp of {pin}')
+            covered[cell] += 1
+            cells.append(cell)
+        if not cells:
+            problems.append(f'UPF {name}: no clamp of the netlist')
+            continue
+        instances = sorted({owner[cell][0] for cell in cells})
+        functional = [cell for cell in cells if not owner[cell][1]]
+        chain = [cell for cell in cells if owner[cell][1]]
+        if len(instances) > 1 or (functional and chain):
+            problems.append(f'UPF {name}: one strategy for the clamps of {", ".join(instances)}'
+                            f'{", chain and functional outputs together" if functional and chain else ""}')
+        signal = strategy['signal'].replace('/', '.')
+        if functional:
+            registers = sorted({str(trace_enable(root, root.pin_bit(cell, 'B')).register) for cell in functional})
+            named = re.compile(re.escape(signal) + r'(?!\w)')
+            if len(registers) != 1 or not named.match(registers[0]) or strategy['sense'] != 'high':
+                problems.append(f'UPF {name}: isolation signal {strategy["signal"]} sense {strategy["sense"]}, '
+                                f'but its functional clamps are enabled from {", ".join(registers)}')
+        if chain:
+            # a chain clamp is enabled by its clamp instance's enable pin, high while the output passes
+            expected = sorted({cell.rsplit('.g_bit[', 1)[0] + '.enable' for cell in chain})
+            if expected != [signal] or strategy['sense'] != 'low':
+                problems.append(f'UPF {name}: isolation signal {strategy["signal"]} sense {strategy["sense"]}, '
+                                f'not {" or ".join(expected)} sense low')
+        print(f'UPF {name}: {len(cells)} clamps of {", ".join(instances)}, isolation signal {strategy["signal"]} '
+              f'sense {strategy["sense"]}')
+    missing = sorted(cell for cell in owner if covered[cell] == 0)
+    doubled = sorted(cell for cell, count in covered.items() if count > 1)
+    if missing:
+        problems.append(f'UPF: {len(missing)} clamps in no strategy, first {missing[0]}')
+    if doubled:
+        problems.append(f'UPF: {len(doubled)} clamps in more than one strategy, first {doubled[0]}')
+    return problems
+
+
 def check_chains(design, partitions, partition_module, top_chains):
     problems = []
     root = design.module(())
@@ -262,12 +357,13 @@ def main():
     parser.add_argument('--top', default='doa_top')
     parser.add_argument('--config', required=True, help="the top's flow config.mk with SCAN_CHAINS")
     parser.add_argument('--work', required=True, type=Path)
+    parser.add_argument('--upf', help='power intent whose isolation strategies must match the clamps')
     parser.add_argument('--expect-fail', action='store_true', help='pass only when a domain rule fails')
     args = parser.parse_args()
 
     try:
         args.work.mkdir(parents=True, exist_ok=True)
-        for path in [args.netlist] + args.partition:
+        for path in [args.netlist] + args.partition + ([args.upf] if args.upf else []):
             if not Path(path).is_file():
                 raise CheckError(f'missing input {path}')
         design_name, chains = read_config(args.config)
@@ -294,6 +390,8 @@ def main():
         problems = check_clamps(design, partitions, args.partition_module, clamps)
         problems += check_isolation(design, partitions, clamps)
         problems += check_chains(design, partitions, args.partition_module, top_chains)
+        if args.upf:
+            problems += check_upf(design, partitions, clamps, read_upf(args.upf, args.work))
     except (OSError, ValueError, KeyError, IndexError, CheckError) as error:
         print(f'error: {error}')
         print('check_domains: FAIL')
