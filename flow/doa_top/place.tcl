@@ -75,6 +75,34 @@ foreach {name boxes} $strips {
 }
 
 
+# partition clock gates
+# Each partition's clock gate goes beside the partition's clock pin, outside its
+# edge, and detailed placement takes it to the nearest free site. Left to the
+# global placer, u_clock_gate3 landed beside the gates of u_angle1 and u_angle2
+# in run top-n, 200 um from its partition's pin, and the gated clock detoured
+# around u_angle2 through repeaters: u_angle3 was clocked 166 ps after u_angle2
+# at FF, and its cw_data inputs missed hold by up to 72 ps.
+foreach index {0 1 2 3} {
+    set gate [$block findInst u_clock_gate$index.u_icg]
+    set partition [$block findInst u_angle$index]
+    if {$gate eq "NULL" || $partition eq "NULL"} {
+        error "no clock gate or partition $index"
+    }
+    set pin [[$partition findITerm clk_core] getBBox]
+    set edge [$partition getBBox]
+    set master [$gate getMaster]
+    if {[$pin xMin] - [$edge xMin] < [$edge xMax] - [$pin xMax]} {
+        set x [expr {[$edge xMin] - [$master getWidth]}]
+    } else {
+        set x [$edge xMax]
+    }
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+    $gate setLocation $x $y
+    puts [format "u_clock_gate%d.u_icg moved beside the clock pin of u_angle%d at (%.1f, %.1f) um" \
+              $index $index [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+
 # power control
 # The rail request and acknowledge pins stand on the south edge at the foot of
 # the P2-P3 channel. Their port buffers and the request's driving gate are moved
