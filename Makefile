@@ -33,11 +33,11 @@ all: place-angle place-top
 
 # Thread counts are pinned per level and stage, since the detailed router's
 # result depends on the count; these are the counts of the recorded runs
-# (partition 8, its ECO stage 7; top 7, its ECO stage 14). They override
+# (partition 8, its ECO stage 7; top 14, its ECO stage 14). They override
 # NUM_CORES.
 ANGLE_THREADS = 8
 ANGLE_ECO_THREADS = 7
-TOP_THREADS = 7
+TOP_THREADS = 14
 TOP_ECO_THREADS = 14
 
 # partition
