@@ -332,7 +332,12 @@ def main():
             raise CheckError(f'{args.angle} holds no module doa_angle')
         write_lists(args.work / 'power_cycle_lists.svh', design.modules['doa_top'], design.modules['doa_angle'],
                     model_ports())
-        cell_models(args.work)
+        # Every flop starts at 0, so that the only unknowns are those that the
+        # bench forces into the partitions. Started from x, an unreset register of
+        # the top (u_detect.level_half_reg) made the CFAR's operands unknown in
+        # run top-o's netlists before the power cycle began, through logic that a
+        # two-state run from any start shows to be don't-care.
+        cell_models(args.work, zero_start=True)
     except (OSError, CheckError) as error:
         print(f'error: {error}')
         print('power_cycle_lists: FAIL')

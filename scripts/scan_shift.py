@@ -427,7 +427,7 @@ def check_chains(design, chains, configs):
 
 
 # simulation
-def cell_models(work):
+def cell_models(work, zero_start=False):
     source = PLATFORM / 'verilog/stdcell'
     kit = sorted(source.glob('asap7sc7p5t_*_RVT_*.v'))
     if len(kit) != len(KIT_GROUPS):
@@ -438,6 +438,11 @@ def cell_models(work):
     text, count = re.subn(r'\bbuf \((QN?), (int_fwire_IQN?)\);', r'buf #0.01 (\1, \2);', text)
     if count == 0:
         raise CheckError('no flop output found in the kit cell models')
+    if zero_start:
+        header = re.compile(r'^(primitive altos_\w+ \(q,[^;]*;\s*output q;\s*reg q;\s*input [^;]*;)', flags=re.M)
+        text, count = header.subn(lambda match: match.group(1) + "\n\tinitial q = 1'b0;", text)
+        if count == 0:
+            raise CheckError('no sequential primitive found in the kit cell models')
     text += (source / 'empty.v').read_text()
     # the RVT copy alone keeps the UDPs, so it must be compiled ahead of the others
     files = []
