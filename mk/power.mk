@@ -55,14 +55,14 @@ flat-timing:
 
 # supply drop maps
 # The drop is drawn against the typical corner's supply, at which [power] runs,
-# on the dense-scene frame. The run names go into the titles.
+# over the workload window of three dense frames. The run names go into the titles.
 ir_run = build/signoff/doa_top
 ir_angle_run = build/signoff/doa_angle
 ir_maps = build/ir_maps
 ir_supply = 0.7
 IR_TOP_RUN_NAME ?= TOP
 IR_ANGLE_RUN_NAME ?= ANGLE
-ir_caption = DENSE-SCENE FRAME, RUN $1
+ir_caption = 3 DENSE FRAMES, RUN $1
 
 .PHONY: ir-maps
 ir-maps:
