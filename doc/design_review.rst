@@ -54,8 +54,8 @@ S3   A spectrum without a strict local maximum (energy in one  high     ties bro
 Results
 -------
 
-The bench runs pass in ``make test`` (``signoff run --only lock,design,bench,mutants,coverage`` on both levels), last run at commit 17e8c5d in a clean checkout.
-The runs named below are run clean-a, the clean ``make signoff`` of release 1.0 (commit 3649e4b), whose databases and figures are those of runs angle-i and top-m.
+The bench runs pass in ``make test`` (``signoff run --only lock,design,bench,mutants,coverage`` on both levels), last run at commit cb64711 in a clean checkout.
+The runs named below are angle-j and top-o, the layout of the current design (run record Frame mode, link isolation and the workload window).
 
 ==== =================================================================================================
 id   result
@@ -63,14 +63,14 @@ id   result
 R1   ``+test=workload`` passes with detection_cycles = 768 at both levels
 R2   ``+test=dense_row`` passes
 R3   ``+test=frames`` passes
-R4   ``+test=power`` and ``+test=tables`` pass; the power-cycle simulation passes on the final netlists of clean-a and fails on both negative inputs (``runs/power-cycle.rst``)
+R4   ``+test=power`` and ``+test=tables`` pass; the power-cycle simulation of the final netlists of top-o and angle-j: R4_PC
 R5   ``+test=tables`` and ``+test=regport`` pass
 R6   ``+test=frames`` and ``+test=power`` pass
 R7   ``+test=core_reset`` and both ``+test=resets_random`` runs pass
-R8   four-state check passes at both levels; scan shift passes through the partition's 4 chains and the top's 20 chains (clean-a)
-R9   sign-off timing passes in every mode at both levels (clean-a): partition setup +4.3 ps, hold +7.8 ps; top setup +13.5 ps, hold +6.8 ps; flat timing on both final netlists setup +4.3 ps, hold +9.0 ps
-R10  ``make check-floorplan-routed`` reads 52.9% on clean-a and passes
-R11  sign-off power on the dense-scene frame (clean-a): partition 46.2 mW, top 205.1 mW; drop at the top 1.40% (VDD), 1.15% (VDD_ANG), 1.26% (VSS) (estimates: fakeram views)
+R8   four-state check passes at both levels; scan shift passes through the partition's 4 chains and the top's 20 chains (angle-j, top-o)
+R9   sign-off timing passes in every mode at both levels: partition setup +4.3 ps, hold +7.8 ps (angle-j); top setup +21.5 ps, hold +9.5 ps (top-o); flat timing on both final netlists setup +4.3 ps, hold +9.5 ps
+R10  ``make check-floorplan-routed`` reads 52.9% on angle-j and passes
+R11  sign-off power over three streamed dense frames: partition 48.1 mW (angle-j), top 213.5 mW (top-o); drop at the top 1.37% (VDD), 1.19% (VDD_ANG), 1.37% (VSS) (estimates: fakeram views)
 S1   ``+test=power`` passes at commit cb64711; with the RTL of commit 4183cb6 it fails (``STATUS shows RUNNING in back-to-back frame 1, expected DRAIN``, and the points of that frame are angle points)
 S2   ``+test=backpressure`` passes
 S3   ``+test=workload`` passes, and the model's self-tests with equal elevation powers pass
@@ -112,6 +112,6 @@ id   result
 E1   scan shift on the ECO database passes: 23,222 top scan flops on 20 chains, none off them; the three new registers are the only new flops without scan
 E2   check-domains passes on the ECO database, each link's 73 enables from its own register and gate; it fails on release 1.0's final netlist and on the reduced netlist with a shared gate
 E3   the touched nets, the port clock nets and the two nets that the global route stripped were routed in a process of their own; DRT-1231 stopped the first process on an untouched flop's scan enable, and the second, with that net's wire removed, ended clean; the stage's open check and scan hold at FF (+4.4 ps) pass, and the command's routing (0 of 27,820 nets open), parasitics and lvs pass. The same retry inside one process (runs iso-a to iso-d) left 108 violations in the router that the written database does not hold
-E4   no clean run of release 1.1 has run to its end: runs clean-b and clean-c were abandoned (the ECO stage's record gives why); run clean-d's first invocation rebuilt release 1.0's stages, stamps equal to clean-a's, and passed the partition's sign-off and release run; its second invocation is to come
+E4   no clean run of the ECO ran to its end (clean-b and clean-c abandoned, clean-d stopped after its first invocation); the ECO left the build, and the current design carries the four registers in its RTL, laid out in run top-o, where scan shift (23,222 scan flops on 20 chains) and check-domains (each link's 73 enables from its own register) pass
 E5   mutant top 103 stays a listed survivor
 ==== =================================================================================================

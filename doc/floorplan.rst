@@ -95,6 +95,7 @@ Clock
 -----
 
 Each partition is clocked through a clock gate in the top, and its own tree adds about 280 ps at the slow corner (the mean of the shortest and longest clock tree path in its timing view).
+After global placement each gate is moved beside its partition's clock pin, in the channel, so that the gated clock is a short wire. Left to the placer, the gate of ``u_angle3`` landed beside the gates of P1 and P2 in run top-n, and its gated clock went around P2 through repeaters and reached ``u_angle3`` 166 ps after ``u_angle2`` at the fast corner.
 The top's tree builder treats the gate as a single sink, so after the tree the flow compares the mean clock arrival of the top's registers with that of the partitions' registers and moves the top's register tree at its root by whole buffers, a delay buffer more when the partitions are later, one of the tree builder's delay buffers less when they are earlier, until the two are within half a buffer.
 The top's four memories are taken off the clock before the tree is built and are then clocked from the nearest leaf of the register tree, so that they do not join the tree of the clock gates.
 The rail request and acknowledge registers stand at the north end of the P2-P3 channel, among the channel's other port registers, while their port buffers and the request's kept gate stand at the pins on the south edge. At the pins, at the end of a 190 um clock branch, they were clocked 188 ps after the mean of the port registers (run top-f, limit 45 ps); the 450 ps outside budget leaves over 300 ps for the buffered wire down the channel.

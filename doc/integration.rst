@@ -8,7 +8,7 @@ Views
 -----
 
 ``make views`` writes the hand-off views of both levels from their signed-off databases, without running any flow stage again.
-The partition's views come from the routed database of run angle-f, and the top's from the ECO stage's database of run top-h.
+The partition's views come from the ECO stage's database of run angle-j, and the top's from that of run top-o.
 The make variables ``VIEWS_ANGLE_RESULTS`` and ``VIEWS_TOP_RESULTS`` name the two database folders, so that the views of another run can be written the same way.
 The views are written to ``build/views/doa_angle`` and ``build/views/doa_top`` and are not committed.
 The target fails if any view is missing or empty. It also runs once on a partition database folder that does not exist, and that run must fail the same check.
@@ -59,10 +59,11 @@ VSS      both         34      shared ground, joined in metal
 The bumps stand on a 50 um array that starts 25 um from the south-west corner, one 16 um pad a site, over the whole L except the notch.
 VSS takes the sites whose column and row add to an even number. Of the others, a site over a partition feeds VDD_ANG and any other site VDD.
 The supply pins of the LEF are the M9 strap segments under each pad.
-The static drop is limited to 2.0% with the bumps as the only feed points. Run top-h dropped 1.04% on VDD, 1.14% on VDD_ANG and 1.26% on VSS.
+The static drop is limited to 2.0% with the bumps as the only feed points. Run top-o dropped 1.37% on VDD, 1.19% on VDD_ANG and 1.37% on VSS over three streamed dense frames (estimates, with the macros at their specified power).
 
-The UPF describes both domains, their supply ports, the power states and the isolation strategy.
+The UPF describes both domains, their supply ports, the power states and the isolation strategies.
 The isolation cells are kit AND cells instantiated in the RTL (``iso_clamp``), one a partition output bit, so synthesis and ECOs must keep them.
+Each partition has two strategies: its 69 functional outputs are isolated by its link's register ``isolate_q`` (high), and its 4 chain outputs by the link's test-mode gate, the enable pin of ``u_scan_clamp`` (low), which also holds them low outside test mode.
 VDD_ANG has no retention.
 
 Rail handshake
@@ -164,4 +165,3 @@ What the views leave out
 * The LEF abstracts contain no antenna data, so the chip's antenna check on the block's pins needs its own margin or the GDS.
 * The kit's extraction rules hold one RC corner. Each level's SPEF is therefore written once and is used at SS, TT and FF.
 * The partition has no UPF of its own. Its supplies are those of PD_ANGLE in the top's UPF.
-* The top's sign-off on run top-h is open on three items, as the run record Top clock tree and routing gives in section Sign-off of top-h: setup misses by 45.1 ps on ``scan_out[16]`` and by 8.0 ps on 18 register endpoints, five pins are over the slew limit by at most 32 ps, and the gate simulation of the synthesis netlist fails from one of three initial states. The views carry those misses.
