@@ -91,12 +91,12 @@ The insertion delay to the block's registers is given by the models' minimum and
 ========= ========= ================= ================= =================
 level     clock     SS                TT                FF
 ========= ========= ================= ================= =================
-doa_angle clk_core  207.6 to 283.1    158.4 to 220.2    130.0 to 184.6
-doa_top   clk_core  235.1 to 250.9    167.2 to 179.7    129.3 to 140.2
-doa_top   clk_reg   90.9 to 103.2     69.3 to 78.9      56.8 to 65.1
+doa_angle clk_core  216.6 to 296.7    165.2 to 232.4    136.1 to 195.9
+doa_top   clk_core  see below         169.5 to 182.5    131.3 to 142.1
+doa_top   clk_reg   94.0 to 104.0     72.0 to 79.1      59.3 to 65.2
 ========= ========= ================= ================= =================
 
-The partition's figures come from run angle-f and the top's from run top-h. The top's maximum falling-edge path on ``clk_core`` at SS (583 ps) was not traced.
+The figures come from the views of runs angle-j and top-o. The top's slow model gives a minimum rising path on ``clk_core`` of 451.0 ps, above its maximum of 255.4 ps, and a maximum falling path of 585.5 ps; neither was traced, and the slow model's clock tree paths of the top should not be used until they are.
 
 Port budgets
 ~~~~~~~~~~~~

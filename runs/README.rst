@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made with 8 threads unless this note says otherwise: angle-i with 7, top-l and top-m with 14 (their ECO stages), iso-e and iso-f with 12. Placement rows give the slow corner (ASAP7 SS) with the func constraints, at placement parasitics and ideal clocks. Routed rows give the sign-off command's worst figures over every mode and corner, on its own extraction, unless the row says otherwise.
+Every run below was made with 8 threads unless this note says otherwise: angle-i with 7, top-l and top-m with 14 (their ECO stages), iso-e and iso-f with 12, angle-j with 8 and 7 in its ECO stage, top-n with 7 and 14 in its ECO stage, top-o with 14. Placement rows give the slow corner (ASAP7 SS) with the func constraints, at placement parasitics and ideal clocks. Routed rows give the sign-off command's worst figures over every mode and corner, on its own extraction, unless the row says otherwise.
 Figures that involve the fakeram macros rest on their typical-only views and are estimates.
 
 ========= ========== ================ ========== ========== ============ ========= ========== ============== ===================
@@ -33,6 +33,9 @@ iso-c     doa_top    ECO, det. route  +15.2 est. 0          +4.9 est.    not rea
 iso-d     doa_top    ECO, det. route  +15.2 est. 0          +4.9 est.    not read  108        not read       stopped after route
 iso-e     doa_top    ECO, det. route  not read   not read   not read     not read  0          not read       route only, trial
 iso-f     doa_top    ECO, sign-off    +15.4      0          +5.0         not read  0          3,914 cells    27,458 placed
+angle-j   doa_angle  ECO, sign-off    +4.3       0          +7.8         0         0          5,438 cells    32,269 synth
+top-n     doa_top    ECO, own check   -1,940.3   -45.6      -135.3       0         0          not read       failed: u_angle3 clock
+top-o     doa_top    ECO, sign-off    +21.5      0          +9.5         0         0          3,900 cells    27,350 placed
 ========= ========== ================ ========== ========== ============ ========= ========== ============== ===================
 
 top-g's figures are the flow's final report (flow SDC); top-h's and angle-h's are the sign-off command's on the ECO stage's database; top-j's are the ECO stage's own check on the sign-off SDCs, since sign-off has not run on it. angle-g and top-i, which had the same base databases as angle-h and top-j, are described in ``closure.rst``, and so are angle-i and top-k, the ECO stages that were run again on the base databases of angle-h and top-j. angle-i's area is the sign-off command's cell and macro area (52.86% of the core). top-k's and top-l's figures are the ECO stage's own check on the sign-off SDCs (top-l's hold is scan's; func reads +6.7 ps). top-m's are the sign-off command's (SIGNOFF PASS); its area is the standard cells' (macros and partitions: 137,516 um2).
@@ -41,4 +44,5 @@ Records: ``angle-place.rst`` and ``angle-route.rst`` for the partition, ``top-sy
 ``closure.rst`` holds the closure rounds from angle-g and top-i on, and ``clean-run.rst`` the clean ``make signoff`` run clean-a of release 1.0 (commit 3649e4b), which rebuilt both levels at the pinned thread counts, reproduced angle-i's and top-m's files byte for byte and passed sign-off, the release runs and every own check; it is not a row of its own, since its figures are theirs.
 ``mutants.rst`` records run mutants-a, the bench's BIST length check after the release and the mutants that still survive, and ``views.rst`` the hand-off views.
 ``isolation-eco.rst`` records the runs of release 1.1's ECO stage (iso-a to iso-f), with run iso-f's sign-off of the ECO configuration and its before-and-after table, the clean runs of release 1.1 that were abandoned (clean-b, clean-c), and the first invocation of clean run clean-d; iso-f's row gives the command's figures on that configuration.
+``frame-mode.rst`` records runs angle-j, top-n and top-o, the layout of the current design: the mode change with frames back to back, the per-link isolation registers and their UPF, and the workload window of power and drop. angle-j's and top-o's rows give the sign-off command's figures, top-n's the ECO stage's own check.
 The DRC count is the router's; the sign-off deck's result is in each record.

@@ -58,3 +58,30 @@ The top's models time its paths through the partitions on angle-i's views and th
 The top's LEF of top-m was 61,948 bytes, and its obstructions repeated the L's coordinates three times in each polygon.
 The views read ``DIE_AREA`` from the ECO stage's ``vars.tcl``, and in the working build that file held the flow's settings three times, because the flow's ``vars`` target appends to it each time the rule reruns.
 The clean build's file held them once, and clean-a's LEF (59,868 bytes, in the table) has one polygon for each layer. The rule now deletes the file before the flow writes it.
+
+Views of angle-j and top-o
+--------------------------
+
+``make views NUM_CORES=2`` wrote every view of both levels again from runs angle-j and top-o (09:52 to 10:00 UTC on 2026-12-27) and ended with exit 0; its negative run on a missing partition folder failed as it must.
+The partition's files have the sizes of the table above, its SPEF two bytes shorter (the ``*DATE`` line); they were not compared byte for byte, because angle-i's build was not at hand.
+The top's files of top-o, with the UPF of one strategy a partition and kind of clamp:
+
+=========================== ============ ==============================================================
+view                        size (bytes) content
+=========================== ============ ==============================================================
+doa_top.gds                 104,951,362  the ECO stage's GDS with the partition merged in
+doa_top.lef                 59,868       abstract of the L
+doa_top_slow.lib            229,248      timing model at SS
+doa_top_typical.lib         228,947      timing model at TT
+doa_top_fast.lib            228,867      timing model at FF
+doa_top.views.sdc           120,319      the SDC that the models were written from
+doa_top.v                   3,218,990    final netlist without physical cells
+doa_top_physical.v          10,438,771   final netlist with fill, taps and supply pins
+doa_top.spef                44,652,554   parasitics of the final layout
+doa_top_func.sdc and others 157,613 to   sign-off SDCs of func, angle_off, scan and mbist
+                            179,473
+doa_top.upf                 3,009        power intent
+=========================== ============ ==============================================================
+
+The top's slow model gives a minimum rising clock tree path on ``clk_core`` (451.0 ps) above its maximum (255.4 ps); this was not traced.
+
