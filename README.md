@@ -89,5 +89,5 @@ The test command, which CI runs from a clean checkout, is
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the model's self-tests and case check, the four-state reset check and the SLVT check with their negative inputs, the partition flow through placement with its constraint and supply checks, `signoff run --early` on both levels, and the floorplan check with its negative inputs.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each and the own checks on the final databases. Its parts run side by side (`SIGNOFF_JOBS`, default 4), each once the stages that it reads are built, so the partition's ECO stage, sign-off and release run go on while the top is built. Each stage's thread count is pinned in the Makefile (partition 8, its ECO stage 7; top 14, its ECO stage 14), because the detailed router's result depends on the count. On this machine the stages of angle-j and top-o took about three hours and the sign-off runs 40 minutes each; it runs outside CI. `make release-top` runs the top's release after its recorded sign-off, because a release compares its figures with `runs/signoff.csv` and cannot be combined with `--record`. Run nothing of the partition's sign-off in the build folder while the top's sign-off runs: the top's `levels` check reads the partition's latest run there, and fails while that run has no report yet.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each and the own checks on the final databases. Its parts run side by side (`SIGNOFF_JOBS`, default 4), each once the stages that it reads are built, so the partition's ECO stage, sign-off and release run go on while the top is built. Each stage's thread count is pinned in the Makefile (partition 8, its ECO stage 7; top 14, its ECO stage 14), because the detailed router's result depends on the count. On this machine the stages of angle-j and top-o took about two hours, each sign-off or release run about 40 minutes and the power-cycle simulation 50 minutes; it runs outside CI. `make release-top` runs the top's release after its recorded sign-off, because a release compares its figures with `runs/signoff.csv` and cannot be combined with `--record`. Run nothing of the partition's sign-off in the build folder while the top's sign-off runs: the top's `levels` check reads the partition's latest run there, and fails while that run has no report yet.
 The stages can also be run one by one (`make final-angle`, `make abstract-angle`, `make final-top`, `make eco-top`); each stage reruns when the content of its inputs changes. Both levels are signed off on the databases of their ECO stages (`make eco-angle`, `make eco-top`), which repair the routed databases on the sign-off constraints and route them afresh. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the figures. `make views` writes the hand-off views from the ECO stages' databases into build/views. `make cases` regenerates the bench cases, and `make pictures` the layout pictures in runs/.
