@@ -96,7 +96,7 @@ E3   The top's incremental detailed route stopped once on      high     only the
      port branch open.                                                  wires and the route runs again; the stage checks
                                                                         opens and scan hold at FF
 E4   A clean run of release 1.0 plus the ECO exceeds a         medium   release 1.1's make signoff signs off the partition and  the clean-run record of release 1.1
-     working session.                                                   the ECO configuration only; the partition's release
+     working day.                                                       the ECO configuration only; the partition's release
                                                                         run follows its sign-off; the clean run may span two
                                                                         invocations on one build folder
 E5   March C- reads the last word in earlier passes, so a      low      none; mutant top 103 stays a listed survivor            the mutant record
