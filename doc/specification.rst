@@ -198,6 +198,14 @@ The detection queue holds two masks. The scheduler takes the detections of the o
 A detection occupies the lanes for 3072/LANES cycles, 512*4/LANES for the azimuth phase and 256*4/LANES for the elevation phase, with no idle lane cycle between back-to-back detections.
 LANES must divide 4, so the accepted values are 2 and 4 in this design. Each lane is a complex multiplier of a 16+16-bit sample by an 8+8-bit weight with its accumulators.
 
+The scheduler keeps one taken detection ready for the lanes. It searches the oldest mask one group of eight bins a cycle, and takes a detection once the search has reached the detection's group and the lanes have started the detection before it.
+A mask becomes the oldest two cycles after its ``det_valid``, or, if a mask is ahead of it, in the cycle after the scheduler takes that mask's last detection.
+An empty mask stays the oldest until the slots of every earlier row have been released; under the partition link rules that happens before the next mask arrives.
+The scheduler therefore takes a detection 0 to 7 cycles after the later of two cycles: the cycle in which the lanes start the detection before it, and the second cycle after its mask's ``det_valid``.
+The delay is the number of groups that the search still has to pass in the later cycle.
+The lanes start a taken detection two cycles after the scheduler takes it if they are idle, and otherwise in the cycle after the last cycle of the elevation phase of the detection before it.
+For example, a mask with detections in bins 2 and 52 whose ``det_valid`` is high in cycle 0 at an idle partition has its detections taken in cycles 2 and 9; the lanes start the first in cycle 4, and ``det_credit`` pulses in cycle 10.
+
 In the azimuth phase with four lanes, lane e works on elevation row e. Cycle t reads bank word (d, a) and weight word p*16+a with p = t/32 and a = (t/2) mod 16, and the lanes accumulate beam 2p + (t mod 2).
 After the 32 cycles of beam pair p, the eight beams 2p and 2p+1 are written into ``u_beams`` at words 4b+e.
 With two lanes, each beam and channel takes two cycles, one for rows 0 and 1 and one for rows 2 and 3.
@@ -206,7 +214,7 @@ In the elevation phase the lanes read the four words of beam b from ``u_beams``,
 The power unit squares X, and the peak unit keeps three columns of eight powers, judges each column once its right neighbour column is known, and keeps the four highest-ranking peaks.
 
 The peaks of a detection move to a return buffer when its elevation phase ends. They leave one a cycle while credits allow.
-With credits at hand, ``pk_valid`` of the first peak is high 26 cycles after the last cycle of the elevation phase, the depth of the lane, power and peak pipelines at LANES 4.
+With credits at hand, ``pk_valid`` of the first peak is high 26 cycles after the last cycle of the elevation phase, the depth of the lane, power and peak pipelines, at LANES 2 and at LANES 4.
 If the return buffer still holds peaks when the next detection's elevation phase would start, the lanes wait.
 
 Slot release
