@@ -250,7 +250,7 @@ Partition link rules
 * After ``rst_n`` ends the partition holds two free slots, has two ``det_`` credits to give, and holds four ``pk_`` credits.
 * The top sends ``cw_`` beats of a row only into a free slot. Rows go into slot 0, 1, 0, 1 and so on from reset. A row is 1024 beats, with ``cw_first`` on its first beat. Beats of one row may have gaps.
 * The top sends the hit mask of a row only after the row's last beat, with one ``det_`` credit. The masks arrive in the order of the rows.
-* The partition pulses ``det_credit`` one cycle after the scheduler takes the mask's last detection. The scheduler takes a detection 0 to 7 cycles after the later of the cycle in which the lanes start the detection before it and the second cycle after its mask's ``det_valid`` (the specification, section Schedule of the lanes). The credit therefore comes before the lanes start the mask's last detection. If the mask's ``det_valid`` comes two or more cycles before the lanes start the detection before its last one, the credit comes 1 to 8 cycles after that start, at least 3072/LANES - 8 cycles before the last detection starts. For an empty mask it pulses once the slots of every earlier row have been released, three cycles after its ``det_valid`` at the earliest.
+* The partition pulses ``det_credit`` one cycle after the scheduler takes the mask's last detection. The scheduler takes a detection 0 to 7 cycles after the later of the cycle in which the lanes start the detection before it and the second cycle after its mask's ``det_valid`` (the specification, section Schedule of the lanes). The lanes start a detection two or more cycles after the scheduler takes it, so the credit comes before the lanes start the mask's last detection. If the mask's ``det_valid`` comes two or more cycles before the lanes start the detection before its last one, the credit comes 1 to 8 cycles after that start, at least 3072/LANES - 8 cycles before the last detection starts. For an empty mask it pulses once the slots of every earlier row have been released, three cycles after its ``det_valid`` at the earliest.
 * The partition pulses ``slot_free`` for a row when the mask has arrived and the azimuth phase of the row's last detection has finished reading its banks, or when the mask is empty.
 * The partition sends a ``pk_`` message only while it holds a credit. It returns one to four peaks for every detection, the last with ``pk_last``.
 * ``pk_credit`` and ``det_valid`` can arrive in any cycle, also in the cycle in which the partition sends.

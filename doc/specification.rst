@@ -195,7 +195,8 @@ Schedule of the lanes
 ~~~~~~~~~~~~~~~~~~~~~
 
 The detection queue holds two masks. The scheduler takes the detections of the oldest mask in rising bin order.
-A detection occupies the lanes for 3072/LANES cycles, 512*4/LANES for the azimuth phase and 256*4/LANES for the elevation phase, with no idle lane cycle between back-to-back detections.
+A detection occupies the lanes for 3072/LANES cycles, 512*4/LANES for the azimuth phase and 256*4/LANES for the elevation phase, and for any cycles in which the lanes wait for the return buffer (below).
+The lanes go from one detection to the next with no idle cycle if the scheduler has taken the next detection before the last cycle of the elevation phase of the one before it.
 LANES must divide 4, so the accepted values are 2 and 4 in this design. Each lane is a complex multiplier of a 16+16-bit sample by an 8+8-bit weight with its accumulators.
 
 The scheduler keeps one taken detection ready for the lanes. It searches the oldest mask one group of eight bins a cycle, and takes a detection once the search has reached the detection's group and the lanes have started the detection before it.
@@ -203,8 +204,11 @@ A mask becomes the oldest two cycles after its ``det_valid``, or, if a mask is a
 An empty mask stays the oldest until the slots of every earlier row have been released; under the partition link rules that happens before the next mask arrives.
 The scheduler therefore takes a detection 0 to 7 cycles after the later of two cycles: the cycle in which the lanes start the detection before it, and the second cycle after its mask's ``det_valid``.
 The delay is the number of groups that the search still has to pass in the later cycle.
-The lanes start a taken detection two cycles after the scheduler takes it if they are idle, and otherwise in the cycle after the last cycle of the elevation phase of the detection before it.
+The lanes start a taken detection in the later of two cycles: the second cycle after the scheduler takes it, and the cycle after the last cycle of the elevation phase of the detection before it.
+A detection taken in that last elevation cycle, or later, therefore starts two cycles after the take, and the lanes are idle for at least one cycle before it.
 For example, a mask with detections in bins 2 and 52 whose ``det_valid`` is high in cycle 0 at an idle partition has its detections taken in cycles 2 and 9; the lanes start the first in cycle 4, and ``det_credit`` pulses in cycle 10.
+For example at LANES 2, a mask with one detection in bin 0 whose ``det_valid`` is high in cycle 0 at an idle partition is taken in cycle 2, starts in cycle 4 and has its last elevation cycle in cycle 1539.
+If the next mask holds one detection in bins 0 to 7, it is taken two cycles after its ``det_valid``; with ``det_valid`` in cycle 1536, 1537 or 1538 it is taken in cycle 1538, 1539 or 1540 and the lanes start it in cycle 1540, 1541 or 1542.
 
 In the azimuth phase with four lanes, lane e works on elevation row e. Cycle t reads bank word (d, a) and weight word p*16+a with p = t/32 and a = (t/2) mod 16, and the lanes accumulate beam 2p + (t mod 2).
 After the 32 cycles of beam pair p, the eight beams 2p and 2p+1 are written into ``u_beams`` at words 4b+e.
