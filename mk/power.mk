@@ -96,6 +96,8 @@ pictures:
 	! LAYOUT_ODB=$(picture_work)/missing.odb LAYOUT_DUMP=$(picture_work)/missing.txt \
 	    $(layout_dump) > $(picture_work)/negative.log 2>&1
 	grep -q 'missing database $(picture_work)/missing.odb' $(picture_work)/negative.log
+	! $(layout_png) --run 'run#1' $(picture_work)/missing.txt $(picture_work)/font.png > $(picture_work)/negative_font.log
+	grep -q 'run name run#1 has characters the font lacks: #' $(picture_work)/negative_font.log
 	LAYOUT_ODB=$(top_final)/6_final.odb LAYOUT_DUMP=$(picture_work)/doa_top.txt \
 	    $(layout_dump) > $(picture_work)/doa_top.log
 	$(layout_png) --run '$(PICTURE_TOP_RUN)' --width 640 $(picture_work)/doa_top.txt $(PICTURE_DIR)/doa_top_route.png

@@ -201,6 +201,14 @@ The run again (09:49 to 10:39 UTC) passed::
 Its early-release run failed with top flops capturing unknown partition outputs while the rail was off, and its open-clamp run with the clamp output of ``u_angle1.pk_valid`` unknown under isolation, as the target requires.
 Every top flop is now watched from the rail going off (4,014 of 4,218 in run clean-a, where the others were still unknown from the start).
 
+Layout pictures
+---------------
+
+``make pictures PICTURE_TOP_RUN=top-o PICTURE_ANGLE_RUN=angle-j PICTURE_DIR=build/pictures/out`` drew both pictures from the databases of this build that the target reads, and the partition's was copied into runs/.
+The top's picture is byte for byte the committed one of top-o.
+The partition's was not drawn at first, because the picture script took its list of letters from an older copy of the font, which had no J; it now takes the list from the font itself, and its negative input, a run name with a character that the font lacks, fails as the target requires.
+Its layout equals angle-i's picture pixel for pixel; only the 44 pixels of the title differ.
+
 Not run
 -------
 
@@ -209,6 +217,5 @@ Not run
 
 - No single ``make signoff`` invocation ran from a clean checkout of this commit. The stages were built by their own targets (``make abstract-angle abstract-angle-eco``, ``make synth-top``, ``make final-top``, ``make eco-top``) in one build folder that started empty, top-o from placement on top-n's synthesis and floorplan, whose inputs it shares, and the sign-off runs by the commands that ``make signoff`` calls.
 - angle-j's files were not compared byte for byte with angle-i's, whose build was not at hand; its sign-off figures equal angle-i's.
-- The partition's layout picture was not drawn again: the picture script's font has no letter J, so ``runs/doa_angle_route.png`` is still that of angle-i.
 - The lane occupancy in the workload window (about 71%) was read with a probe in a scratch copy of the RTL, which is not committed.
 

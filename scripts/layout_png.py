@@ -4,7 +4,7 @@ import sys
 
 import numpy as np
 
-from ir_map import draw_text, write_png
+from ir_map import GLYPHS, draw_text, write_png
 
 MARGIN_PX = 10
 TITLE_PX = 26
@@ -159,7 +159,7 @@ def main():
     try:
         if not args.run.strip():
             raise PictureError('no run name given')
-        unknown = set(args.run.upper()) - set('ABCDEFGHIKLMNOPRSTUVWXYZ0123456789.-_ ')
+        unknown = set(args.run.upper()) - set(GLYPHS)
         if unknown:
             raise PictureError(f'run name {args.run} has characters the font lacks: {"".join(sorted(unknown))}')
         design, die, blocks, cells = read_dump(args.dump)
