@@ -92,11 +92,11 @@ The insertion delay to the block's registers is given by the models' minimum and
 level     clock     SS                TT                FF
 ========= ========= ================= ================= =================
 doa_angle clk_core  216.6 to 296.7    165.2 to 232.4    136.1 to 195.9
-doa_top   clk_core  see below         169.5 to 182.5    131.3 to 142.1
+doa_top   clk_core  451.0 to 552.0    334.7 to 414.9    267.4 to 338.0
 doa_top   clk_reg   94.0 to 104.0     72.0 to 79.1      59.3 to 65.2
 ========= ========= ================= ================= =================
 
-The figures come from the views of runs angle-j and top-o. The top's slow model gives a minimum rising path on ``clk_core`` of 451.0 ps, above its maximum of 255.4 ps, and a maximum falling path of 585.5 ps; neither was traced, and the slow model's clock tree paths of the top should not be used until they are.
+The figures come from the views of runs angle-j and top-o. The top's paths on ``clk_core`` end at the top's own registers and at the partitions' registers, and count the partitions' trees behind their clock pins, because the views rewrite the values of ``write_timing_model``, which leaves those trees out (the record Hand-off views, section Clock tree paths of the timing models). The top's falling paths on ``clk_core`` are 459.7 to 585.5 ps at SS, 337.1 to 430.2 ps at TT and 269.7 to 350.3 ps at FF.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -5,6 +5,7 @@ VIEWS_DIR ?= build/views
 
 views_work = $(VIEWS_DIR)/work
 views_negative = $(VIEWS_DIR)/negative
+views_ctp_negative = $(views_negative)/clock_tree_paths
 views_corners = slow typical fast
 views_angle_modes = func scan mbist
 views_top_modes = func angle_off scan mbist
@@ -69,6 +70,10 @@ for corner in $(views_corners); do \
     FLOW_VARS=$$work/vars.tcl VIEW_SOURCE=6_final VIEW_CORNER=$$corner VIEW_OUT=$$out \
         $(OPENROAD) flow/lib/abstract.tcl > $$work/abstract_$$corner.log 2>&1 || status=1; \
     if grep -H -E $(sdc_unmatched) $$work/abstract_$$corner.log; then status=1; fi; \
+    FLOW_VARS=$$work/vars.tcl VIEW_SOURCE=6_final VIEW_CORNER=$$corner VIEW_OUT=$$out \
+        $(OPENROAD) flow/lib/clock_tree_paths.tcl > $$work/clock_tree_paths_$$corner.log 2>&1 || status=1; \
+    if grep -H -E $(sdc_unmatched) $$work/clock_tree_paths_$$corner.log; then status=1; fi; \
+    grep -h '^clock_tree_paths:' $$work/clock_tree_paths_$$corner.log; \
 done; \
 $(call views_outline,$3,$$out/$1.lef) > $$work/$1.lef && mv $$work/$1.lef $$out/$1.lef || status=1; \
 \
@@ -100,8 +105,19 @@ views_outline = awk -v die="$$(awk -F'"' '/^set env\(DIE_AREA\)/ {print $$2}' $1
 .PHONY: views views-angle views-top views-negative
 views: views-angle views-top
 
+# Each timing model's clock tree paths are written again as the latency to the
+# registers, counting a partition model's own tree (flow/lib/clock_tree_paths.tcl).
+# Its negative input is the partition's slow model with its first minimum
+# clock tree path value made 1,000 ps longer, which this timing did not write.
 views-angle: views-negative $(views_work)/netlist.tcl $(views_work)/mode.tcl
 	$(call write_views,doa_angle,$(VIEWS_ANGLE_RESULTS),$(angle_vars),$(angle_results)/6_final.sdc,$(views_angle_modes),,$(VIEWS_DIR))
+	rm -rf $(views_ctp_negative)
+	mkdir -p $(views_ctp_negative)
+	awk '/min_clock_tree_path/ {moved = 1} moved && sub(/values\("/, "values(\"1") {moved = 0} {print}' \
+	    $(VIEWS_DIR)/doa_angle/doa_angle_slow.lib > $(views_ctp_negative)/doa_angle_slow.lib
+	! FLOW_VARS=$(VIEWS_DIR)/work/doa_angle/vars.tcl VIEW_SOURCE=6_final VIEW_CORNER=slow VIEW_OUT=$(VIEWS_DIR)/doa_angle \
+	    CTP_LIB=$(views_ctp_negative)/doa_angle_slow.lib $(OPENROAD) flow/lib/clock_tree_paths.tcl > $(views_ctp_negative)/check.log 2>&1
+	grep -q '^clock_tree_paths: FAIL: clk_core min rise: the model holds 1[0-9.]* ps, but the report picks' $(views_ctp_negative)/check.log
 
 # The ECO stage writes its constraints as 6_1_fill.sdc, which holds the last
 # functional SDC of its repair. The timing models are written from the flow's

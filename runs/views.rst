@@ -83,5 +83,44 @@ doa_top_func.sdc and others 157,613 to   sign-off SDCs of func, angle_off, scan 
 doa_top.upf                 3,009        power intent
 =========================== ============ ==============================================================
 
-The top's slow model gives a minimum rising clock tree path on ``clk_core`` (451.0 ps) above its maximum (255.4 ps); this was not traced.
+In these models the top's slow model gave a minimum rising clock tree path on ``clk_core`` (451.0 ps) above its maximum (255.4 ps); that is traced in the next section.
+
+Clock tree paths of the timing models
+-------------------------------------
+
+``write_timing_model`` picks, for each clock edge and for min and max, the register clock pin whose latency is the extreme one, and counts a partition model's own clock tree path at the partition's clock pin when it compares them.
+It then writes only the network delay to the pin that it picked, so where that pin is a partition's the partition's tree is left out.
+A scratch session of top-o's slow corner, loaded as ``flow/lib/abstract.tcl`` loads it, listed the clock arrival at every register clock pin (derated, as in the views SDC): the top's own registers and macros lie between 428.5 and 550.4 ps after the rising edge, the four partitions' clock pins between 226.6 and 268.2 ps, and the partition models add 216.6 to 296.7 ps beyond them.
+Without the derates, which ``write_timing_model`` sets aside, the model's maximum rising path of 255.4 ps is the arrival at ``u_angle1/clk_core``, picked for its latency of 552.0 ps with the partition's tree, and its minimum of 451.0 ps is the top register ``u_detect.u_cfar.cell_even_reg[13]``.
+The typical and fast models were wrong in the same way, although their figures looked plausible: each of their ``clk_core`` values was the arrival at a partition's clock pin.
+
+``flow/lib/clock_tree_paths.tcl`` now runs after ``flow/lib/abstract.tcl`` for each level and corner.
+It times the block as ``write_timing_model`` does (views SDC, source latency 0, no derates) and takes each edge's minimum and maximum from ``report_clock_latency -include_internal_latency``, which picks the pins in the same way.
+Each value in the model must first be found again as the network delay of the pin that the report picks, or the script fails; it then writes the latency, the network delay plus the partition's tree, in its place.
+Its negative input, the partition's slow model with its first minimum value made 1,000 ps longer, fails with ``clock_tree_paths: FAIL: clk_core min rise: the model holds 1216.59927 ps, but the report picks u_bank3.g_macro.macro/clk with a network delay of 216.59927 ps``.
+
+``make views NUM_CORES=2`` wrote every view of angle-j and top-o again with it (12:10 to 12:17 UTC on 2026-12-27) and ended with exit 0.
+The partition's models, whose clock sinks are its own registers and macros, came out unchanged (0 of 4 values at each corner).
+The top's ``clk_reg`` values came out unchanged, and of ``clk_core`` (in ps, the pin that the tool picked in brackets):
+
+========= ========== ========================= =========================
+corner    value      written by the tool       with the partition's tree
+========= ========== ========================= =========================
+SS        min rise   451.0 (``u_detect`` reg)  451.0
+SS        max rise   255.4 (``u_angle1``)      552.0
+SS        min fall   232.9 (``u_angle3``)      459.7
+SS        max fall   585.5 (``u_point_unit``   585.5
+                     queue macro)
+TT        min rise   169.5 (``u_angle3``)      334.7
+TT        max rise   182.5 (``u_angle1``)      414.9
+TT        min fall   166.8 (``u_angle3``)      337.1
+TT        max fall   181.0 (``u_angle1``)      430.2
+FF        min rise   131.3 (``u_angle3``)      267.4
+FF        max rise   142.1 (``u_angle1``)      338.0
+FF        min fall   130.6 (``u_angle3``)      269.7
+FF        max fall   142.6 (``u_angle1``)      350.3
+========= ========== ========================= =========================
+
+The falling values are counted from the falling edge.
+The partition's models of the abstract stages, which the top's flow reads, were not written again: they hold the same values, and the stage's stamp would rebuild the top.
 
