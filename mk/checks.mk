@@ -53,8 +53,9 @@ scan-shift-top: $(SCAN_TOP_ODB) $(SCAN_ANGLE_ODB)
 # The reduced netlists of tests/cases/checks stand in for the negative inputs,
 # one with a buffer ahead of a clamp, one with a top flop in chain 6, one with
 # top chain 18 wired to its pin without the test-mode gate, one with the
-# chain-output clamps of link 1 on the test-mode gate of link 0 and one with
-# the clamps of link 1 enabled from the isolation register of link 0.
+# chain-output clamps of link 1 on the test-mode gate of link 0, one with
+# the clamps of link 1 enabled from the isolation register of link 0 and one
+# with the enables of link 1 inverted against those of the other links.
 domains_check = python3 scripts/check_domains.py --config $(top_config)
 
 check-domains: $(DOMAINS_ODB) $(DOMAINS_PARTITION) upf/doa_top.upf
@@ -82,6 +83,9 @@ check-domains: $(DOMAINS_ODB) $(DOMAINS_PARTITION) upf/doa_top.upf
 	$(domains_check) --expect-fail --work $(domains)/register tests/cases/checks/domains_shared_register.v \
 	    > $(domains)/register.log
 	grep -q '^FAIL u_angle1: .* clamp enables reach the register link\[0\]\.u_link\.isolate_q' $(domains)/register.log
+	$(domains_check) --expect-fail --work $(domains)/inverted tests/cases/checks/domains_inverted_enable.v \
+	    > $(domains)/inverted.log
+	grep -q '^FAIL clamp enables of both polarities: 21 inverted from their registers and 7 not' $(domains)/inverted.log
 
 # channels between the partitions of the top
 # The negative input moves u_angle2 1 um east, which opens its west channel to 13 um.

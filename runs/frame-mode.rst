@@ -41,6 +41,10 @@ Release 1.0's UPF is its negative input and fails::
 
 A reduced netlist with link 1's clamps on link 0's register replaces release 1.0's final netlist as the negative input of the per-link rule, since that netlist is no longer built.
 
+The rule now also counts the inverters between each clamp enable and its register, a ``QN`` output counting as one: every enable is the inverse of its link's register in the RTL, so all must have one polarity.
+On top-o's final netlist ``make check-domains`` found all 292 inverted from their registers (``isolate_q$_DFF_P_``, from ``QN``); its negative input, the reduced netlist with link 1's enables through an inverter instead of a buffer, fails with ``FAIL clamp enables of both polarities: 21 inverted from their registers and 7 not``.
+Which of the two polarities is right depends on whether synthesis stores a register inverted, which the rule does not trace; the power-cycle simulation of the final netlist shows the clamps at 0 while isolation is on.
+
 Clock gating
 ------------
 

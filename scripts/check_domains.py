@@ -89,6 +89,7 @@ class EnablePath:
         self.register = None
         self.gate = None
         self.repeaters = []
+        self.inversions = 0
         self.error = None
 
 
@@ -109,6 +110,7 @@ def trace_enable(module, bit):
         type_name = module.cell_type(cell)
         if BUFFER.match(type_name) or INVERTER.match(type_name):
             path.repeaters.append(cell)
+            path.inversions += bool(INVERTER.match(type_name))
             bit = module.pin_bit(cell, 'A')
         elif AND2.match(type_name):
             if path.gate is not None:
@@ -122,6 +124,7 @@ def trace_enable(module, bit):
             bit = module.pin_bit(cell, 'B' if inputs == ['A'] else 'A')
         elif SEQUENTIAL.match(type_name):
             path.register = cell
+            path.inversions += pin == 'QN'
             return path
         else:
             path.error = f'end at {type_name} {cell}, not at a register'
@@ -195,6 +198,20 @@ def check_isolation(design, partitions, clamps):
 
         print(f'{instance}: {sum(registers.values())} of {total} clamp enables from {", ".join(sorted(registers)) or "no register"}, '
               f'{direct} without a gate and {sum(gates.values())} through {", ".join(sorted(gates)) or "no test-mode gate"}')
+
+    # Every clamp enable is the inverse of its link's isolation register in the RTL, so all of them
+    # have one polarity from their registers: an odd or an even number of inverters, counting a QN
+    # output as one. Which of the two is right depends on whether synthesis stores the register
+    # inverted; the power-cycle simulation of the final netlist checks that.
+    polarity = {0: [], 1: []}
+    for cell, path in sorted(paths.items()):
+        if not path.error:
+            polarity[path.inversions % 2].append(cell)
+    if polarity[0] and polarity[1]:
+        fewer = min(polarity.values(), key=len)
+        problems.append(f'clamp enables of both polarities: {len(polarity[1])} inverted from their registers and '
+                        f'{len(polarity[0])} not, first of the {len(fewer)} {fewer[0]}')
+    print(f'clamp enables: {len(polarity[1])} inverted from their registers, {len(polarity[0])} not')
     return problems
 
 

@@ -34,7 +34,7 @@ Figures that involve the fakeram macros rest on their typical-only views and are
 | partition static drop | at most 0.4% | 0.38% over the workload window (estimate: fakeram views) | sign-off ir, angle-j |
 | partition power | | 48.1 mW over the workload window, macros at the specified figures (estimate) | sign-off power, angle-j |
 | channels | at most 12 um | 11.976, 12.000, 11.964 um | `make check-channels`, top-o |
-| clamps | every partition output through its clamp before any top cell | 292 of 292 (73 per copy), each link's from its own isolation register, and the UPF's eight strategies match them | `make check-domains`, top-o |
+| clamps | every partition output through its clamp before any top cell | 292 of 292 (73 per copy), each link's from its own isolation register, all 292 enables of one polarity from their registers, and the UPF's eight strategies match them; the power-cycle simulation shows the clamps at 0 while isolation is on | `make check-domains`, `make power-cycle`, top-o |
 | SLVT share | at most 32% | partition 15.1%, top 3.50%, routed | `scripts/check_slvt.py`, angle-j, top-o |
 | cube latency | beat to bank write within 5 cycles | 4 cycles (E0 to E4), held by an RTL assertion | bench |
 | gate simulation | bench on the synthesis and final netlists from three initial states | passes at both levels (24 of 24 runs at the top) | sign-off gatesim, angle-j, top-o |
