@@ -248,6 +248,8 @@ own-checks: $(top_work)/synth.done $(angle_work)/synth.done
 	scripts/xprop_check.sh --expect-fail tests/cases/checks/power_sequencer.sv
 	scripts/xprop_check.sh --angle
 	scripts/xprop_check.sh --angle --expect-fail tests/cases/checks/doa_angle.sv
+	scripts/schedule_check.sh
+	scripts/schedule_check.sh --expect-fail tests/cases/checks/angle_sequencer.sv
 	python3 scripts/check_slvt.py $(angle_results)/1_2_yosys.v
 	python3 scripts/check_slvt.py $(top_results)/1_2_yosys.v
 	python3 scripts/check_slvt.py --expect-fail tests/cases/checks/slvt_over_cap.v

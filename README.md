@@ -63,7 +63,7 @@ LANES 2 would come nearer the planned 26,000 cells, but it doubles the detection
 | rtl/models | the project's behavioural models of the kit macros |
 | rtl/angle | the partition `doa_angle` |
 | rtl/top | the top `doa_top` |
-| tb | the self-checking testbench `doa_tb`, the four-state reset bench, and the memory BIST and power-cycle benches of the final netlists |
+| tb | the self-checking testbench `doa_tb`, the four-state reset bench, the partition's schedule bench, and the memory BIST and power-cycle benches of the final netlists |
 | model | the bit-accurate reference model and the generator of the bench cases |
 | tests/cases | generated bench cases, and inputs for the negative tests of the project's own checks |
 | constraints | SDC per level and mode, and the flow's own SDC of the top |
@@ -79,7 +79,7 @@ LANES 2 would come nearer the planned 26,000 cells, but it doubles the detection
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, together with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3 with numpy.
-Where the command does not measure a target, the project's own scripts do, each with a negative input that it must reject: the scan shift simulation (`scripts/scan_shift.py`), the power-domain check (`scripts/check_domains.py`), the channel check (`scripts/check_channels.tcl`), flat timing across both levels (`scripts/flat_timing.tcl`), the four-state reset check of both levels (`scripts/xprop_check.sh`), the SLVT share (`scripts/check_slvt.py`), the floorplan check (`scripts/check_floorplan.tcl`), the memory BIST simulation of the final netlists (`tb/mbist_tb.sv`) and the power-cycle simulation of the final netlists (`tb/power_cycle_tb.sv`).
+Where the command does not measure a target, the project's own scripts do, each with a negative input that it must reject: the scan shift simulation (`scripts/scan_shift.py`), the power-domain check (`scripts/check_domains.py`), the channel check (`scripts/check_channels.tcl`), flat timing across both levels (`scripts/flat_timing.tcl`), the four-state reset check of both levels (`scripts/xprop_check.sh`), the partition's schedule of the lanes at its ports (`scripts/schedule_check.sh`), the SLVT share (`scripts/check_slvt.py`), the floorplan check (`scripts/check_floorplan.tcl`), the memory BIST simulation of the final netlists (`tb/mbist_tb.sv`) and the power-cycle simulation of the final netlists (`tb/power_cycle_tb.sv`).
 
 ## Use
 
@@ -87,7 +87,7 @@ The test command, which CI runs from a clean checkout, is
 
     make test
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the model's self-tests and case check, the four-state reset check and the SLVT check with their negative inputs, the partition flow through placement with its constraint and supply checks, `signoff run --early` on both levels, and the floorplan check with its negative inputs.
+It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the model's self-tests and case check, the four-state reset check, the schedule check and the SLVT check with their negative inputs, the partition flow through placement with its constraint and supply checks, `signoff run --early` on both levels, and the floorplan check with its negative inputs.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each and the own checks on the final databases. Its parts run side by side (`SIGNOFF_JOBS`, default 4), each once the stages that it reads are built, so the partition's ECO stage, sign-off and release run go on while the top is built. Each stage's thread count is pinned in the Makefile (partition 8, its ECO stage 7; top 14, its ECO stage 14), because the detailed router's result depends on the count. On this machine the stages of angle-j and top-o took about two hours, each sign-off or release run about 40 minutes and the power-cycle simulation 50 minutes; it runs outside CI. `make release-top` runs the top's release after its recorded sign-off, because a release compares its figures with `runs/signoff.csv` and cannot be combined with `--record`. Run nothing of the partition's sign-off in the build folder while the top's sign-off runs: the top's `levels` check reads the partition's latest run there, and fails while that run has no report yet.
 The stages can also be run one by one (`make final-angle`, `make abstract-angle`, `make final-top`, `make eco-top`); each stage reruns when the content of its inputs changes. Both levels are signed off on the databases of their ECO stages (`make eco-angle`, `make eco-top`), which repair the routed databases on the sign-off constraints and route them afresh. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the figures. `make views` writes the hand-off views from the ECO stages' databases into build/views. `make cases` regenerates the bench cases, and `make pictures` the layout pictures in runs/.
