@@ -219,7 +219,7 @@ Not run
 ``make views`` wrote every view of both levels from these databases (``views.rst``).
 
 
-- No single ``make signoff`` invocation ran from a clean checkout of this commit. The stages were built by their own targets (``make abstract-angle abstract-angle-eco``, ``make synth-top``, ``make final-top``, ``make eco-top``) in one build folder that started empty, top-o from placement on top-n's synthesis and floorplan, whose inputs it shares, and the sign-off runs by the commands that ``make signoff`` calls.
+- No single ``make signoff`` invocation ran from a clean checkout of this commit. The stages were built by their own targets (``make abstract-angle abstract-angle-eco``, ``make synth-top``, ``make final-top``, ``make eco-top``) in one build folder that started empty, top-o from placement on top-n's synthesis and floorplan, whose inputs it shares, and the sign-off runs by the commands that ``make signoff`` calls. Run clean-e later did that at commit c96ed98, whose stage inputs are these, and reproduced angle-j and top-o (``clean-e.rst``).
 - angle-j's files were not compared byte for byte with angle-i's, whose build was not at hand; its sign-off figures equal angle-i's.
 - The lane occupancy in the workload window (about 71%) was read with a probe in a scratch copy of the RTL, which is not committed.
 

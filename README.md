@@ -6,7 +6,7 @@ Four placed copies of one hardened partition, `doa_angle`, hold the channel vect
 
 ![routed top doa_top with its four partitions](runs/doa_top_route.png)
 
-The design is signed off at both levels. Its layout is run angle-j for the partition, whose RTL and scripts are those of release 1.0, and run top-o for the top, laid out from its RTL; both were built by make from an empty build folder (`runs/frame-mode.rst`). `signoff run` gives SIGNOFF PASS for `doa_angle` (28 checks) and `doa_top` (29 checks: setup +21.5 ps at SS, hold +9.5 ps at FF, DRC and LVS clean, drop 1.37% on VDD), and the release runs pass at both levels (29 and 30 checks). Every own check passes on the final databases. One requirement is not met: the statement of work's clock gating throughout (`signoff/pending`, `clock_gating`).
+The design is signed off at both levels. Its layout is run angle-j for the partition, whose RTL and scripts are those of release 1.0, and run top-o for the top, laid out from its RTL; both were built by make from an empty build folder (`runs/frame-mode.rst`), and run clean-e rebuilt both in one `make signoff` invocation from an empty build folder, with every routed database and final file equal to theirs (`runs/clean-e.rst`). `signoff run` gives SIGNOFF PASS for `doa_angle` (28 checks) and `doa_top` (29 checks: setup +21.5 ps at SS, hold +9.5 ps at FF, DRC and LVS clean, drop 1.37% on VDD), and the release runs pass at both levels (29 and 30 checks). Every own check passes on the final databases. One requirement is not met: the statement of work's clock gating throughout (`signoff/pending`, `clock_gating`).
 
 Against release 1.0, the top takes a change of `ANGLE_RUN` or `ANGLE_POWER` at the next frame also when frames arrive back to back, each link keeps its own isolation register, and the UPF names the register or gate that enables each partition's clamps. Power and drop are averaged over three dense frames streamed at the highest rate that the design sustains, where release 1.0 used one frame.
 
@@ -89,5 +89,5 @@ The test command, which CI runs from a clean checkout, is
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the model's self-tests and case check, the four-state reset check, the schedule check and the SLVT check with their negative inputs, the partition flow through placement with its constraint and supply checks, `signoff run --early` on both levels, and the floorplan check with its negative inputs.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each and the own checks on the final databases. Its parts run side by side (`SIGNOFF_JOBS`, default 4), each once the stages that it reads are built, so the partition's ECO stage, sign-off and release run go on while the top is built. Each stage's thread count is pinned in the Makefile (partition 8, its ECO stage 7; top 14, its ECO stage 14), because the detailed router's result depends on the count. On this machine the stages of angle-j and top-o took about two hours, each sign-off or release run about 40 minutes and the power-cycle simulation 50 minutes; it runs outside CI. `make release-top` runs the top's release after its recorded sign-off, because a release compares its figures with `runs/signoff.csv` and cannot be combined with `--record`. Run nothing of the partition's sign-off in the build folder while the top's sign-off runs: the top's `levels` check reads the partition's latest run there, and fails while that run has no report yet.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each and the own checks on the final databases. Its parts run side by side (`SIGNOFF_JOBS`, default 4), each once the stages that it reads are built, so the partition's ECO stage, sign-off and release run go on while the top is built. Each stage's thread count is pinned in the Makefile (partition 8, its ECO stage 7; top 14, its ECO stage 14), because the detailed router's result depends on the count. On this machine run clean-e took 160 minutes from an empty build folder: the stages 120 minutes, each sign-off or release run 20 to 40 minutes, and the power-cycle simulation 38 minutes beside them; it runs outside CI. `make release-top` runs the top's release after its recorded sign-off, because a release compares its figures with `runs/signoff.csv` and cannot be combined with `--record`. Run nothing of the partition's sign-off in the build folder while the top's sign-off runs: the top's `levels` check reads the partition's latest run there, and fails while that run has no report yet.
 The stages can also be run one by one (`make final-angle`, `make abstract-angle`, `make final-top`, `make eco-top`); each stage reruns when the content of its inputs changes. Both levels are signed off on the databases of their ECO stages (`make eco-angle`, `make eco-top`), which repair the routed databases on the sign-off constraints and route them afresh. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the figures. `make views` writes the hand-off views from the ECO stages' databases into build/views. `make cases` regenerates the bench cases, and `make pictures` the layout pictures in runs/.
