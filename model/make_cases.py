@@ -257,7 +257,9 @@ def case_frames():
     last = Frame(9, 23, profile)
     for row in (5, 6, 7, 8):
         random_targets(last, draw, row, 2, (1500, 5000), exclude=(30,))
+    last.target(2, 48, 3000, -0.3, 0.5)
     last.near_threshold(0, 30, 1.12, -0.25, 0.4, alpha)
+    last.near_threshold(2, 50, 1.25, 0.35, -0.2, alpha)
     last.near_threshold(8, 30, edge_margin(8, 9), 0.6, -0.6, alpha)
     last.settle(alpha)
 
@@ -585,7 +587,7 @@ def linear_sum(columns, half_width):
     return np.array([padded[doppler:doppler + 2 * half_width + 1].sum() for doppler in range(model.BINS)])
 
 
-def faulty_cfar(cells, alpha, wrap=True, inner_count=False):
+def faulty_cfar(cells, alpha, wrap=True, inner_count=False, guard_late=False):
     # wrong variants of the rule, used only to check that the frames case tells them apart
     frame_rows = cells.shape[0]
     spread = model.circular_sum if wrap else linear_sum
@@ -593,8 +595,16 @@ def faulty_cfar(cells, alpha, wrap=True, inner_count=False):
     for row in range(frame_rows):
         window_first, window_last = model.window_rows(row, frame_rows)
         guard_first, guard_last = model.guard_rows(row, frame_rows)
+        guard_columns = cells[guard_first:guard_last + 1].sum(axis=0)
         window = spread(cells[window_first:window_last + 1].sum(axis=0), model.WINDOW_BINS)
-        guard = spread(cells[guard_first:guard_last + 1].sum(axis=0), model.GUARD_BINS)
+        guard = spread(guard_columns, model.GUARD_BINS)
+        if guard_late:
+            # The 5-bin guard sum slides from bin 10 in steps of two bins, and each step takes out the
+            # pair under test (d, d+1) in place of the pair two bins below it (d-2, d-1). Summed over the
+            # steps, bin x then lacks its guard bins x-2 and x-1 and carries bins 8 and 9 instead.
+            guard += np.array([guard_columns[8] + guard_columns[9]
+                               - guard_columns[(x - 2) % model.BINS] - guard_columns[(x - 1) % model.BINS]
+                               for x in range(model.BINS)])
         count = 174 if inner_count else model.training_count(row, frame_rows)
         hits[row] = 16 * count * cells[row] > alpha * (window - guard)
     return hits
@@ -608,6 +618,7 @@ def check_frames_faults(frames, alpha):
     quiet = model.cell_values(frames[1].i, frames[1].q)
     last = model.cell_values(frames[2].i, frames[2].q)
     assert not model.cfar(np.concatenate([quiet, last]), alpha)[9, 30]
+    assert not faulty_cfar(last, alpha, guard_late=True)[2, 50]
 
 
 # checks of the ranking scene
@@ -714,7 +725,7 @@ def check_rules(name, results, frame_rows):
     elif name == "frames":
         assert set(rows[0]) == {0, 1, 2, 3, 5, 6, 7, 8}
         assert rows[1] == {}
-        assert set(rows[2]) == {0, 5, 6, 7, 8}
+        assert set(rows[2]) == {0, 2, 5, 6, 7, 8}
     elif name == "backpressure":
         assert rows[0] == {1: 1}
         assert len(rows[1]) >= 4
