@@ -42,7 +42,7 @@ top-g's figures are the flow's final report (flow SDC); top-h's and angle-h's ar
 
 Records: ``angle-place.rst`` and ``angle-route.rst`` for the partition, ``top-synthesis.rst``, ``top-place.rst`` and ``top-route.rst`` for the top.
 ``closure.rst`` holds the closure rounds from angle-g and top-i on, and ``clean-run.rst`` the clean ``make signoff`` run clean-a of release 1.0 (commit 3649e4b), which rebuilt both levels at the pinned thread counts, reproduced angle-i's and top-m's files byte for byte and passed sign-off, the release runs and every own check; it is not a row of its own, since its figures are theirs.
-``mutants.rst`` records run mutants-a, the bench's BIST length check after the release and the mutants that still survive, and ``views.rst`` the hand-off views.
+``mutants.rst`` records run mutants-a, the bench's BIST length check after the release and the mutants that still survive, and run mutants-b, the ``frames`` case's test of the CFAR's guard read; ``views.rst`` records the hand-off views.
 ``isolation-eco.rst`` records the runs of release 1.1's ECO stage (iso-a to iso-f), with run iso-f's sign-off of the ECO configuration and its before-and-after table, the clean runs of release 1.1 that were abandoned (clean-b, clean-c), and the first invocation of clean run clean-d; iso-f's row gives the command's figures on that configuration.
 ``clean-e.rst`` records run clean-e, one ``make signoff`` invocation from an empty build folder at commit c96ed98, which reproduced angle-j's and top-o's files and passed sign-off and every own check at both levels; it is not a row of its own, since its figures are theirs.
 ``frame-mode.rst`` records runs angle-j, top-n and top-o, the layout of the current design: the mode change with frames back to back, the per-link isolation registers and their UPF, and the workload window of power and drop. angle-j's and top-o's rows give the sign-off command's figures, top-n's the ECO stage's own check.

@@ -124,3 +124,21 @@ Not checked
 * Power and IR drop were not run again on the moved workload window.
 * No memory fault was planted, so the fail bits that top 103 could show early were not seen.
 * The equivalence arguments for top 93 and 99 and partition 18 and 109 rest on the RTL lines above and on the probes over the twelve runs, not on a proof.
+
+Guard read of the CFAR
+----------------------
+
+A hand-made one-line fault in ``rtl/top/cfar.sv`` passed every bench run at commit 6bb13d0: in the CFAR's read group 2, the guard rows' read of each step kept the default word ``step_word`` in place of ``word = step_word - 5'd1``.
+The 5-bin guard sum slides from bin 10 in steps of two bins, and that read takes out the pair that leaves the guard, bins d-2 and d-1.
+With the fault it takes out bins d and d+1, and summed over the steps the training cells of bin x keep its guard bins x-2 and x-1 and lose bins 8 and 9 (specification: the guard block in section Arithmetic, CFAR; the sliding sums in section Top micro-architecture, CFAR).
+No case had a cell near its threshold with a strong cell one or two bins below it in its guard rows, so no decision changed.
+
+Frame 2 of the ``frames`` case now has a target at row 2, bin 48 and a noise-free weak target at bin 50 that passes its threshold by 25 percent (``model/make_cases.py``; model README, section Cases).
+With the fault its training cells include the strong target and it falls to 82 percent of its threshold.
+``make_cases.py`` models the fault (``faulty_cfar`` with ``guard_late``) and asserts that the scene shows it. With the strong target cut to amplitude 300 in a scratch copy, that assertion failed.
+
+Run mutants-b is ``signoff run signoff/doa_top.toml --only lock,design,bench,mutants,coverage -j 4`` on the working copy at commit f54029c.
+
+* Plain RTL: bench 12 of 12 runs pass. Mutants 30 of 30 and 17 of 20 in control, coverage 99.5% of lines and 99.3% of branches, as in top-o's sign-off. The survivors are still top 93, 99 and 103.
+* A scratch copy with the fault, ``--only design,bench``: ``+test=frames``, ``+test=core_reset`` and ``+test=reg_reset``, the three runs that play the ``frames`` case, fail with the four points of row 2, bin 50 missing from frame 2 and ``POINT_COUNT`` reading 0x61 against 0x65. The other nine pass.
+* The same copy with the old case files passed all twelve runs, as the fault had.
