@@ -45,5 +45,11 @@ Records: ``angle-place.rst`` and ``angle-route.rst`` for the partition, ``top-sy
 ``mutants.rst`` records run mutants-a, the bench's BIST length check after the release and the mutants that still survive, and run mutants-b, the ``frames`` case's test of the CFAR's guard read; ``views.rst`` records the hand-off views.
 ``isolation-eco.rst`` records the runs of release 1.1's ECO stage (iso-a to iso-f), with run iso-f's sign-off of the ECO configuration and its before-and-after table, the clean runs of release 1.1 that were abandoned (clean-b, clean-c), and the first invocation of clean run clean-d; iso-f's row gives the command's figures on that configuration.
 ``clean-e.rst`` records run clean-e, one ``make signoff`` invocation from an empty build folder at commit c96ed98, which reproduced angle-j's and top-o's files and passed sign-off and every own check at both levels; it is not a row of its own, since its figures are theirs.
+Run rebuild-a, at commit c0106e4, signed both levels off again after the ``frames`` case gained the test of the CFAR's guard read (run mutants-b); it is not a row of its own, since its figures are angle-j's and top-o's.
+It rebuilt both levels from an empty build folder with ``make macro-libs build/flow/doa_angle/abstract_eco.done build/flow/doa_top/eco.done`` (22:04 to 00:40 UTC, beside the bench runs and a CI dry run), then ran the parts of ``make signoff SIGNOFF_ARGS=--record`` in two make invocations, the partition's first and the top's once its ECO stage was built, and then ``make release-top``.
+The top's sign-off was first started while the partition's release run was still under way, against the rule in the README, and was stopped after two minutes; it was started again once that run had ended.
+Results: ``SIGNOFF PASS doa_angle: 28 passed`` and its release run 29 passed; ``SIGNOFF PASS doa_top: 29 passed``, with the gate simulation passing 24 of 24 items on the changed bench; ``make release-top`` ``SIGNOFF PASS doa_top: 30 passed``, with the record check passing 21 of 21 figures. ``runs/signoff.csv`` came out unchanged.
+Every own check passed, with the figures of the README: SLVT, both scan shifts, the routed floorplan, domains, channels, flat timing, memory BIST and the power cycle (3,811 s beside the sign-off runs).
+The layout pictures drawn from its databases (``make pictures`` with run names top-o and angle-j) and its drop maps drawn with the same run names equal the committed pictures byte for byte.
 ``frame-mode.rst`` records runs angle-j, top-n and top-o, the layout of the current design: the mode change with frames back to back, the per-link isolation registers and their UPF, and the workload window of power and drop. angle-j's and top-o's rows give the sign-off command's figures, top-n's the ECO stage's own check.
 The DRC count is the router's; the sign-off deck's result is in each record.

@@ -6,7 +6,7 @@ Four placed copies of one hardened partition, `doa_angle`, hold the channel vect
 
 ![routed top doa_top with its four partitions](runs/doa_top_route.png)
 
-The design is signed off at both levels. Its layout is run angle-j for the partition, whose RTL and scripts are those of release 1.0, and run top-o for the top, laid out from its RTL; both were built by make from an empty build folder (`runs/frame-mode.rst`), and run clean-e rebuilt both in one `make signoff` invocation from an empty build folder, with every routed database and final file equal to theirs (`runs/clean-e.rst`). `signoff run` gives SIGNOFF PASS for `doa_angle` (28 checks) and `doa_top` (29 checks: setup +21.5 ps at SS, hold +9.5 ps at FF, DRC and LVS clean, drop 1.37% on VDD), and the release runs pass at both levels (29 and 30 checks). Every own check passes on the final databases. One requirement is not met: the statement of work's clock gating throughout (`signoff/pending`, `clock_gating`).
+The design is signed off at both levels. Its layout is run angle-j for the partition, whose RTL and scripts are those of release 1.0, and run top-o for the top, laid out from its RTL; both were built by make from an empty build folder (`runs/frame-mode.rst`), and run clean-e rebuilt both in one `make signoff` invocation from an empty build folder, with every routed database and final file equal to theirs (`runs/clean-e.rst`). Run rebuild-a rebuilt both levels again from an empty build folder at the commit that added the CFAR guard test to the bench, and signed them off with the same figures (`runs/README.rst`). `signoff run` gives SIGNOFF PASS for `doa_angle` (28 checks) and `doa_top` (29 checks: setup +21.5 ps at SS, hold +9.5 ps at FF, DRC and LVS clean, drop 1.37% on VDD), and the release runs pass at both levels (29 and 30 checks). Every own check passes on the final databases. One requirement is not met: the statement of work's clock gating throughout (`signoff/pending`, `clock_gating`).
 
 Against release 1.0, the top takes a change of `ANGLE_RUN` or `ANGLE_POWER` at the next frame also when frames arrive back to back, each link keeps its own isolation register, and the UPF names the register or gate that enables each partition's clamps. Power and drop are averaged over three dense frames streamed at the highest rate that the design sustains, where release 1.0 used one frame.
 
